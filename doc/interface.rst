@@ -1,0 +1,457 @@
+Gather engine interface
+=======================
+
+The gather engine takes a selection of parent rows from a nested-list column chunk that is held in its
+banks and returns the list offsets of every level and the leaf values of the selected rows. This document
+specifies everything that can be seen at the ports and registers, and is the reference for the
+testbench and the reference model.
+
+Ports
+-----
+
+All ports except the resets and the scan ports are synchronous to ``clk``, except ``axil_*``, which are
+synchronous to ``ctl_clk``. Every output is driven from a flip-flop, and every input is captured in a
+flip-flop near its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 900 MHz.
+   * - ``ctl_clk``
+     - in
+     - 1
+     - Control clock, 450 MHz, divided from ``clk`` outside the engine. Its rising edges coincide with
+       every second rising edge of ``clk``.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, asynchronous, active low.
+   * - ``ctl_rst_n``
+     - in
+     - 1
+     - Control reset, asynchronous, active low.
+   * - ``sel_tvalid``, ``sel_tready``
+     - in, out
+     - 1
+     - Selection stream handshake (AXI4-Stream).
+   * - ``sel_tdata``
+     - in
+     - 128
+     - Four 32-bit row indexes. Lane ``j`` is ``sel_tdata[32j+31:32j]``.
+   * - ``sel_tkeep``
+     - in
+     - 16
+     - Byte qualifiers. Lane ``j`` carries a row when ``sel_tkeep[4j]`` is 1. Each group of four bits
+       must be all ones or all zeros.
+   * - ``sel_tlast``
+     - in
+     - 1
+     - Last beat of a job.
+   * - ``sel_tuser``
+     - in
+     - 1
+     - Read on the ``sel_tlast`` beat only. 1 marks the last job on the loaded chunk.
+   * - ``fill_valid``, ``fill_ready``
+     - in, out
+     - 1
+     - Chunk fill handshake.
+   * - ``fill_addr``
+     - in
+     - 11
+     - Beat address in the chunk (see `Chunk fill`_).
+   * - ``fill_data``
+     - in
+     - 128
+     - Beat data.
+   * - ``fill_last``
+     - in
+     - 1
+     - Last beat of a whole chunk.
+   * - ``off_tvalid``, ``off_tready``
+     - out, in
+     - 1
+     - Offsets stream handshake (AXI4-Stream).
+   * - ``off_tdata``
+     - out
+     - 128
+     - Four 32-bit output offsets, lane 0 in bits 31:0.
+   * - ``off_tkeep``
+     - out
+     - 16
+     - ``4'hF`` for each lane that carries an offset, else ``4'h0``.
+   * - ``off_tuser``
+     - out
+     - 4
+     - Validity bit of each lane's element.
+   * - ``off_tdest``
+     - out
+     - 3
+     - Bits 1:0 give the list level of the packet. Bit 2 is 1 on every packet of the job's last batch.
+   * - ``off_tlast``
+     - out
+     - 1
+     - Last beat of a level packet.
+   * - ``val_tvalid``, ``val_tready``
+     - out, in
+     - 1
+     - Values stream handshake (AXI4-Stream).
+   * - ``val_tdata``
+     - out
+     - 128
+     - Four 32-bit leaf values, lane 0 in bits 31:0.
+   * - ``val_tkeep``
+     - out
+     - 16
+     - ``4'hF`` for each lane that carries a value, else ``4'h0``.
+   * - ``val_tuser``
+     - out
+     - 4
+     - Validity bit of each lane's leaf.
+   * - ``val_tlast``
+     - out
+     - 1
+     - Last beat of a job.
+   * - ``axil_aw*``, ``axil_w*``, ``axil_b*``, ``axil_ar*``, ``axil_r*``
+     - 
+     - 
+     - AXI4-Lite slave, 32-bit data, 8-bit addresses (``awaddr``, ``araddr``), ``wstrb[3:0]``,
+       ``bresp[1:0]``, ``rresp[1:0]``. No ``prot`` signals.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     - Scan chains. Chain 0 holds the ``ctl_clk`` flip-flops. Chain ``1 + 2s + c`` holds top-level
+       ``clk`` flip-flops followed by chain ``c`` of slice ``s``.
+
+Chunk layout
+------------
+
+A chunk holds three arrays of elements in their own index spaces. Element ``i`` of each space is held
+by slice ``i mod 4`` at local index ``i div 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Space
+     - Elements
+     - Element size
+     - Alignment of an array base
+   * - Offsets
+     - 2,048
+     - 32 bits
+     - 8 offsets
+   * - Values
+     - 4,096
+     - 32 bits
+     - 16 values
+   * - Validity
+     - 32,768
+     - 1 bit
+     - 128 bits
+
+A column has ``L`` list levels, one to four. List level ``k`` has ``N_k`` elements, an offsets array
+``off_k`` of ``N_k + 1`` entries starting at offset index ``OB_k``, and a validity array ``valid_k`` of
+``N_k`` bits starting at validity index ``VB_k``. The leaves, ``N_L`` of them, have a value array at
+value index ``VALUE_BASE`` and a validity array at ``LEAF_VALID_BASE``. The element ``e`` of level ``k``
+has its start offset at offset index ``OB_k + e`` and its end offset at ``OB_k + e + 1``. Index
+arithmetic wraps at the size of each space.
+
+Chunk fill
+----------
+
+A chunk is loaded by one fill burst that ends with ``fill_last``. Each beat writes 128 bits at the beat
+address ``fill_addr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fill_addr``
+     - Content of beat ``b``
+   * - ``0x000`` to ``0x1FF``
+     - Offsets ``4b`` to ``4b+3``, offset ``4b+j`` in bits ``32j+31:32j``.
+   * - ``0x200`` to ``0x2FF``
+     - Validity bits ``128(b - 0x200)`` to ``128(b - 0x200) + 127``, in bit order.
+   * - ``0x300`` to ``0x3FF``
+     - Reserved. The beat is accepted and dropped.
+   * - ``0x400`` to ``0x7FF``
+     - Values ``4(b - 0x400)`` to ``4(b - 0x400) + 3``, value in lane ``j`` in bits ``32j+31:32j``.
+
+The banks have no write mask and are written in whole words: four consecutive beats form a value word,
+two an offset word, and every validity beat is a whole word. A burst must therefore be ascending and
+cover whole words, that is, the value beats of a burst start at a multiple of four and end one below a
+multiple of four, and the offset beats start even and end odd. Beats outside this rule leave the
+words that they touch undefined. A partial reload with whole words leaves every other word unchanged.
+
+Chunk ownership
+---------------
+
+The engine keeps one chunk state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered
+     - Fill port
+     - Jobs
+   * - Empty
+     - after core reset, and when the last job on a chunk ends
+     - ``fill_ready`` can be 1
+     - wait
+   * - Filling
+     - on the first accepted fill beat
+     - ``fill_ready`` stays 1 until the ``fill_last`` beat is accepted
+     - wait
+   * - Loaded
+     - on the accepted ``fill_last`` beat
+     - ``fill_ready`` is 0
+     - run in order while ``ENABLE`` is 1
+
+A job whose ``sel_tlast`` beat has ``sel_tuser`` set is the last job on the chunk. When it has made its
+last bank read, the state returns to Empty, and the next fill may start before the job's output beats
+have all left. Jobs that arrive later wait for the next ``fill_last``. When ``sel_tvalid`` and
+``fill_valid`` rise in the same cycle in the Empty state, both beats are accepted, and the job waits for
+the chunk. A chunk that is never released blocks the fill port, so the last job on every chunk must be
+marked.
+
+Jobs
+----
+
+A job is the sequence of selection beats up to and including the ``sel_tlast`` beat. Its rows are the
+row indexes of the lanes that carry a row, in beat order and lane order. A job with no rows (a single
+beat with ``sel_tkeep`` all zero and ``sel_tlast``) is allowed. The engine works on a job in batches of
+up to 256 rows, and on a batch level by level.
+
+The elements of level 0 in a batch are its rows. For a row ``r`` below ``N_0``::
+
+    a      = clamp(off_0[r],     0, N_1)
+    b      = clamp(off_0[r + 1], a, N_1)
+    length = b - a,  validity = valid_0[r],  child range [a, b)
+
+A row ``r`` of ``N_0`` or more is a null entry: length 0, validity 0, an empty child range, and the
+error bit ``ROW_RANGE`` is set.
+
+The elements of level ``k`` (``k`` of 1 or more) in a batch are those of the child ranges of level
+``k - 1``, in order. A range ``[s, e)`` with ``e = s`` reads nothing and gives an empty child range.
+Otherwise::
+
+    o_s     = clamp(off_k[s], 0, N_(k+1))
+    o_(i+1) = clamp(off_k[i + 1], o_i, N_(k+1))      for i = s .. e-1
+    element i: length = o_(i+1) - o_i,  validity = valid_k[i]
+    child range [o_s, o_e)
+
+``clamp(x, lo, hi)`` is ``lo`` below ``lo``, ``hi`` above ``hi`` and ``x`` otherwise, on unsigned 32-bit
+values. Any clamp that changes a value sets the error bit ``OFFSET_CLAMP``. For example, a level-1
+range ``[0, 3)`` whose offsets read 10, 15, 12, 20 (with ``N_2`` of 20 or more) gives the clamped
+offsets 10, 15, 15, 20, the lengths 5, 0 and 5, the child range ``[10, 20)``, and sets
+``OFFSET_CLAMP``. Malformed input never stops a job.
+
+The child ranges of the last offset level, ``L - 1``, are ranges of leaves, and each leaf ``i`` in
+them gives ``value[i]`` and its leaf validity bit.
+
+The output offset of an element is its end offset: the sum of the lengths of all elements of the same
+level from the start of the job up to and including this one. A leading zero is implied once per job
+and level and is not sent. The sum restarts at zero for each job and carries across the batches of a
+job. It wraps at 32 bits.
+
+Offsets stream
+--------------
+
+For each batch, in order, the engine sends one packet for each level from 0 to ``L - 1``, in order.
+A packet holds the output offsets of the level's elements in the batch, in element order, four a beat
+from lane 0. Only the last beat of a packet can be partial, with its lanes filled from lane 0.
+``off_tuser[j]`` is the validity of lane ``j``'s element. ``off_tdest[1:0]`` is the level, and
+``off_tdest[2]`` is 1 on every beat of the job's last batch. ``off_tlast`` is 1 on the last beat of each
+packet. A level with no elements in a batch sends one beat with ``off_tkeep``, ``off_tuser`` and
+``off_tdata`` all zero and ``off_tlast`` set. Lanes without an element have ``tdata`` and ``tuser``
+zero. A job with no rows is one batch with no rows, so it sends one empty packet for each level.
+
+Example: ``L = 2``, one batch of rows 3 and 7, with lengths 2 and 3 at level 0 and the five level-1
+elements with lengths 1, 0, 4, 2, 2. The offsets stream carries two packets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - ``off_tdest``
+     - ``off_tkeep``
+     - Offsets, lanes 0 to 3
+     - ``off_tlast``
+   * - 1
+     - ``3'b100``
+     - ``16'h00FF``
+     - 2, 5, 0, 0
+     - 1
+   * - 2
+     - ``3'b101``
+     - ``16'hFFFF``
+     - 1, 1, 5, 7
+     - 0
+   * - 3
+     - ``3'b101``
+     - ``16'h000F``
+     - 9, 0, 0, 0
+     - 1
+
+Values stream
+-------------
+
+The values stream carries each job's leaves in order, four a beat from lane 0, packed across the
+job's batches, so only the job's last beat can be partial. ``val_tuser[j]`` is the validity of lane
+``j``'s leaf, and ``val_tlast`` marks the job's last beat. A job with no leaves sends one beat with
+``val_tkeep`` all zero and ``val_tlast`` set. Lanes without a leaf have ``tdata`` and ``tuser`` zero.
+
+The two output streams are independent. A column writer must accept each stream without waiting for
+progress on the other. It may hold either ``tready`` low for a while, and the other stream then stops
+too once the engine's buffers fill, but a writer that waits for the end of one stream's packet before
+it accepts the other stream can deadlock the engine. The order of beats between the two streams is
+not specified.
+
+Registers
+---------
+
+The AXI4-Lite slave has 32-bit registers at the byte addresses below. Writes take the whole word and
+ignore ``wstrb``. Every response is OKAY. Unmapped addresses read zero and ignore writes. Fields not
+listed read zero. Every read-write register resets to zero on the control reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 8 54
+
+   * - Address
+     - Register
+     - Access
+     - Fields
+   * - ``0x00``
+     - ``ID``
+     - RO
+     - ``0x54474531``
+   * - ``0x04``
+     - ``CONTROL``
+     - RW
+     - bit 0 ``ENABLE``
+   * - ``0x08``
+     - ``LEVELS``
+     - RW
+     - bits 1:0 ``L - 1``
+   * - ``0x0C``
+     - ``STATUS``
+     - RO
+     - bit 0 ``OFFSET_CLAMP`` (sticky), bit 1 ``ROW_RANGE`` (sticky), bit 2 ``BUSY``,
+       bit 3 ``LOADED``, bit 4 ``FILLING``
+   * - ``0x10``
+     - ``CLEAR``
+     - WO
+     - bit 0 clears the error bits, bit 1 clears the counters
+   * - ``0x14``
+     - ``JOB_COUNT``
+     - RO
+     - jobs whose ``val_tlast`` beat has been accepted
+   * - ``0x18``
+     - ``OFF_BEAT_COUNT``
+     - RO
+     - accepted offsets beats
+   * - ``0x1C``
+     - ``VAL_BEAT_COUNT``
+     - RO
+     - accepted value beats
+   * - ``0x20 + 16k``
+     - ``LEVELk_OFFSET_BASE``
+     - RW
+     - bits 10:3 of ``OB_k``
+   * - ``0x24 + 16k``
+     - ``LEVELk_COUNT``
+     - RW
+     - bits 11:0, ``N_k``
+   * - ``0x28 + 16k``
+     - ``LEVELk_VALID_BASE``
+     - RW
+     - bits 14:7 of ``VB_k``
+   * - ``0x60``
+     - ``LEAF_VALUE_BASE``
+     - RW
+     - bits 11:4 of ``VALUE_BASE``
+   * - ``0x64``
+     - ``LEAF_COUNT``
+     - RW
+     - bits 12:0, ``N_L``
+   * - ``0x68``
+     - ``LEAF_VALID_BASE``
+     - RW
+     - bits 14:7 of ``LEAF_VALID_BASE``
+
+``k`` runs from 0 to 3. ``N_(k+1)`` for the last level ``L - 1`` is ``LEAF_COUNT``.
+
+The core captures ``LEVELS`` and every base and count when a job starts, so writes during a job take
+effect from the next job. ``ENABLE`` at 0 keeps waiting jobs from starting, and a running job
+completes. ``BUSY`` is 1 from the start of a job until its last beats have left on both streams.
+
+The error bits and the counters are kept in the ``clk`` domain and are cleared only by the core reset
+and by ``CLEAR``. A write to ``CLEAR`` acts for one ``ctl_clk`` cycle. An error or a counted beat in
+the same cycle as the clear is kept, so no event is lost. Counters wrap at 32 bits.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock.
+Both clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Discards every job and waiting selection beat, sets the chunk state to Empty, clears the error
+       bits and counters. Bank contents are kept but not used until a new fill ends. Control registers
+       keep their values.
+   * - ``ctl_rst_n``
+     - 4 ``ctl_clk`` cycles
+     - Returns every register to its reset value, so ``ENABLE`` is 0. A running job completes with the
+       configuration that it captured, and waiting jobs wait until ``ENABLE`` is set again. A clear
+       that has not acted yet is dropped. Error bits and counters are kept.
+
+From the first ``clk`` cycle of the core reset, ``sel_tready``, ``fill_ready``, ``off_tvalid`` and
+``val_tvalid`` are 0, and they stay 0 until the core has left reset, no more than six ``clk`` cycles
+after ``rst_n`` rises. From the first ``ctl_clk`` cycle of the control reset, ``axil_awready``,
+``axil_wready``, ``axil_bvalid``, ``axil_arready`` and ``axil_rvalid`` are 0, until no more than four
+``ctl_clk`` cycles after ``ctl_rst_n`` rises. An AXI4-Lite transaction that is under way when the
+control reset asserts is dropped, and the master must drop it too, as AXI4 requires. A port accepts
+a transfer in its first cycle after reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A fill and a job
+     - Never overlap on the banks. The chunk state decides, as `Chunk ownership`_ gives.
+   * - Selection and fill beats in the same cycle
+     - Both are accepted in the Empty state. The job waits for ``fill_last``.
+   * - Offset and value reads on one slice's validity bank
+     - The offset read goes first and the value read waits a cycle. Outputs do not change.
+   * - Two value reads on one slice in a cycle
+     - Both are queued in the slice and served in any order. The output order does not change.
+   * - Value responses for different output rows
+     - Combined in any order. Rows leave in job order.
+   * - A register write and a job start in the same cycle
+     - The job captures either the old or the new value, so software changes the configuration only
+       while no job is waiting.
+   * - ``CLEAR`` and an event in the same ``clk`` cycle
+     - The event is kept.
