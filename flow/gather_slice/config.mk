@@ -1,0 +1,74 @@
+# gather_slice flow settings (ORFS)
+# DONT_USE_CELLS and CTS_BUF_LIST come from the project's Makefile, because the platform overwrites them.
+
+export DESIGN_NAME = gather_slice
+export PLATFORM    = asap7
+
+FLOW_DIR = flow/gather_slice
+FLOW_LIB = flow/lib
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = rtl/gather_pkg.sv \
+                       rtl/gather_slice.sv \
+                       $(sort $(wildcard rtl/slice_*.sv)) \
+                       rtl/sram_256x128.sv \
+                       rtl/sram_256x64.sv \
+                       rtl/sram_256x32.sv \
+                       rtl/clock_gate.sv
+export SDC_FILE = constraints/gather_slice_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export FLOW_SCAN_EN_FREE = 1
+
+# Libraries and corners
+SRAM_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# Adders are mapped by ABC for delay, not to the kit's full- and half-adder cells.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Synthesis maps to LVT and RVT only. Mapped for delay with SLVT as well, the slice came out at 30%
+# SLVT against the 25% limit, so SLVT is left to the timing repair after placement.
+do-yosys do-yosys-canonicalize: override DONT_USE_CELLS += *_ASAP7_75t_SL
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/replace_flops.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# The banks are placed by script and locked, so the macro placer only checks that they fit. Its stock
+# 10 um halo does not fit beside the 84 um value bank.
+export RTLMP_ARGS = -halo_width 0 -halo_height 0 -report_directory $(OBJECTS_DIR)/rtlmp
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export SCAN_ENABLE_PORT = scan_en
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.55
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/setup.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_LIB)/setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
