@@ -1,0 +1,22 @@
+# Reference model, bench and CI
+
+.PHONY: model bench bench-ci ci
+
+# Reference model self-test
+model:
+	verilator --binary --timing -j 2 -Wno-fatal -Mdir build/model --top-module gather_model_test \
+		tb/gather_model_pkg.sv tb/gather_model_test.sv
+	build/model/Vgather_model_test
+
+# Top-level bench on the RTL, with the design checks and the lock
+bench:
+	signoff run signoff/gather_engine.toml --only lock,design,bench --out build/signoff/bench -j $(NUM_CORES)
+
+# The checks that CI runs on every landing
+bench-ci:
+	signoff run signoff/gather_engine.toml --only $(CI_CHECKS) --out build/signoff/ci_engine -j $(NUM_CORES)
+	signoff run signoff/gather_slice.toml --only lock,design --out build/signoff/ci_slice -j $(NUM_CORES)
+
+CI_CHECKS ?= lock,design,bench
+
+ci: model bench-ci flow-ci early-ci

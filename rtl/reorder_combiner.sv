@@ -1,0 +1,221 @@
+// Open reorder rows in flops. The expander opens a row in the slot of its tag (tag mod
+// COMBINER_ROWS) only while that slot is free, marks the lanes it requests and closes the row once
+// it knows whether the job ends there. Responses land in their slot and lane in any order. A row
+// that is closed and has every requested lane is picked, oldest first from the read pointer, and
+// written once into the row macros two cycles later.
+
+module reorder_combiner (
+  input  logic                                  clk,
+  input  logic                                  reset,
+
+  // row commands from the expander register
+  input  logic [3:0]                            issue_valid,
+  input  logic [3:0][5:0]                       issue_tag,
+  input  logic                                  open_valid,
+  input  logic [5:0]                            open_tag,
+  input  logic                                  close_valid,
+  input  logic [$clog2(gather_pkg::COMBINER_ROWS)-1:0] close_slot,
+  input  logic                                  close_last,
+  output logic [gather_pkg::COMBINER_ROWS-1:0]  slot_busy,
+
+  // value responses
+  input  logic [3:0]                            response_valid,
+  input  logic [3:0][31:0]                      response_data,
+  input  logic [3:0]                            response_vbit,
+  input  logic [3:0][5:0]                       response_tag,
+  input  logic [3:0][1:0]                       response_lane,
+
+  // write priority starts at the oldest row
+  input  logic [$clog2(gather_pkg::COMBINER_ROWS)-1:0] oldest_slot,
+
+  // row write
+  output logic                                  write_valid,
+  output logic [5:0]                            write_tag,
+  output logic [3:0][31:0]                      write_data,
+  output logic [3:0]                            write_vbit,
+  output logic [3:0]                            write_mask,
+  output logic                                  write_last
+);
+
+  localparam int SLOTS = gather_pkg::COMBINER_ROWS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
+  logic [SLOTS-1:0]                 slot_closed;
+  logic [SLOTS-1:0]                 slot_last;
+  logic [SLOTS-1:0][5:0]            slot_tag;
+  logic [SLOTS-1:0][3:0]            slot_issued;
+  logic [SLOTS-1:0][3:0]            slot_arrived;
+  logic [SLOTS-1:0][3:0][31:0]      slot_data;
+  logic [SLOTS-1:0][3:0]            slot_vbit;
+
+  logic [SLOTS-1:0]                 open_hit;
+  logic [SLOTS-1:0]                 close_hit;
+  logic [SLOTS-1:0][3:0]            issue_hit;
+  logic [SLOTS-1:0][3:0]            response_hit;
+  logic [SLOTS-1:0][3:0][31:0]      response_select_data;
+  logic [SLOTS-1:0][3:0]            response_select_vbit;
+
+  logic [SLOTS-1:0]                 complete;
+  logic [SLOTS-1:0]                 upper;
+  logic [SLOTS-1:0]                 complete_upper;
+  logic [SLOTS-1:0]                 first_upper;
+  logic [SLOTS-1:0]                 first_any;
+  logic                             found_upper;
+  logic                             found_any;
+  logic [SLOTS-1:0]                 pick;
+  logic                             pick_valid;
+  logic [SLOTS-1:0]                 picked;
+  logic                             picked_valid;
+  logic [5:0]                       picked_tag;
+  logic [3:0][31:0]                 picked_data;
+  logic [3:0]                       picked_vbit;
+  logic [3:0]                       picked_mask;
+  logic                             picked_last;
+
+  // command and response decode
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      open_hit[slot] = open_valid && (open_tag[SLOT_BITS-1:0] == SLOT_BITS'(slot));
+      close_hit[slot] = close_valid && (close_slot == SLOT_BITS'(slot));
+      for (int lane = 0; lane < 4; lane++) begin
+        issue_hit[slot][lane] = issue_valid[lane] && (issue_tag[lane][SLOT_BITS-1:0] == SLOT_BITS'(slot));
+        response_hit[slot][lane] = 1'b0;
+        response_select_data[slot][lane] = '0;
+        response_select_vbit[slot][lane] = 1'b0;
+        for (int source = 0; source < 4; source++) begin
+          if (response_valid[source]
+              && (response_tag[source][SLOT_BITS-1:0] == SLOT_BITS'(slot))
+              && (response_lane[source] == 2'(lane))) begin
+            response_hit[slot][lane] = 1'b1;
+            response_select_data[slot][lane] = response_select_data[slot][lane] | response_data[source];
+            response_select_vbit[slot][lane] = response_select_vbit[slot][lane] | response_vbit[source];
+          end
+        end
+      end
+    end
+  end
+
+  // slot state
+  // A slot is opened only while it is free and picked only while it is busy, so the two never
+  // meet. A null row is opened and closed in the same cycle, hence close after open.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_busy <= '0;
+      slot_closed <= '0;
+      slot_issued <= '0;
+      slot_arrived <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (open_hit[slot]) begin
+          slot_busy[slot] <= 1'b1;
+          slot_closed[slot] <= 1'b0;
+          slot_issued[slot] <= issue_hit[slot];
+          slot_arrived[slot] <= '0;
+        end else begin
+          if (pick[slot]) begin
+            slot_busy[slot] <= 1'b0;
+          end
+          slot_issued[slot] <= slot_issued[slot] | issue_hit[slot];
+          slot_arrived[slot] <= slot_arrived[slot] | response_hit[slot];
+        end
+        if (close_hit[slot]) begin
+          slot_closed[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (open_hit[slot]) begin
+        slot_tag[slot] <= open_tag;
+      end
+      if (close_hit[slot]) begin
+        slot_last[slot] <= close_last;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (response_hit[slot][lane]) begin
+          slot_data[slot][lane] <= response_select_data[slot][lane];
+          slot_vbit[slot][lane] <= response_select_vbit[slot][lane];
+        end
+      end
+    end
+  end
+
+  // complete rows
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      complete[slot] = slot_busy[slot] && slot_closed[slot] && (slot_arrived[slot] == slot_issued[slot]);
+      upper[slot] = (SLOT_BITS'(slot) >= oldest_slot);
+    end
+  end
+
+  assign complete_upper = complete & upper;
+
+  // oldest complete row first, wrapping at the top slot
+  always_comb begin
+    found_upper = 1'b0;
+    found_any = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      first_upper[slot] = complete_upper[slot] && !found_upper;
+      first_any[slot] = complete[slot] && !found_any;
+      found_upper = found_upper | complete_upper[slot];
+      found_any = found_any | complete[slot];
+    end
+    pick = found_upper ? first_upper : first_any;
+    pick_valid = found_any;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      picked_valid <= 1'b0;
+    end else begin
+      picked_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    picked <= pick;
+  end
+
+  // write register
+  // The picked slot is free again from the next cycle, but a row opened there gets its first
+  // response six cycles later at the earliest, so its data is still the picked row's here.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= picked_valid;
+    end
+  end
+
+  always_comb begin
+    picked_tag = '0;
+    picked_data = '0;
+    picked_vbit = '0;
+    picked_mask = '0;
+    picked_last = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (picked[slot]) begin
+        picked_tag = picked_tag | slot_tag[slot];
+        picked_mask = picked_mask | slot_issued[slot];
+        picked_last = picked_last | slot_last[slot];
+        for (int lane = 0; lane < 4; lane++) begin
+          if (slot_issued[slot][lane]) begin
+            picked_data[lane] = picked_data[lane] | slot_data[slot][lane];
+            picked_vbit[lane] = picked_vbit[lane] | slot_vbit[slot][lane];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_tag <= picked_tag;
+    write_data <= picked_data;
+    write_vbit <= picked_vbit;
+    write_mask <= picked_mask;
+    write_last <= picked_last;
+  end
+
+endmodule
