@@ -309,7 +309,7 @@ module range_expander (
   assign current_small = (current_count <= {10'b0, available});
   assign take_current = current_small ? current_count[2:0] : available;
   assign room_after = available - take_current;
-  assign use_next = current_small & next_is_range & (room_after != 3'd0);
+  assign use_next = current_is_range & current_small & next_is_range & (room_after != 3'd0);
   assign next_small = (next_count <= {10'b0, room_after});
   assign take_next = use_next ? (next_small ? next_count[2:0] : room_after) : 3'd0;
   assign next_done = use_next & next_small;
