@@ -152,6 +152,7 @@ module level_sequencer (
   logic             batch_done;
   logic             credit_ok;
   logic             desc_free;
+  logic [1:0]       pass_level;
 
   selection_fifo input_fifo (
     .clk(clk),
@@ -272,7 +273,11 @@ module level_sequencer (
             if (beat_done && head_last) begin
               state <= STATE_BATCH_END;
             end else if (launch && rows == 9'(BATCH_ROWS - 1)) begin
-              state <= beat_done ? STATE_RESOLVE : STATE_BATCH_END;
+              if (beat_done) begin
+                state <= STATE_RESOLVE;
+              end else begin
+                state <= STATE_BATCH_END;
+              end
             end
           end
         end
@@ -284,7 +289,11 @@ module level_sequencer (
         STATE_BATCH_END: begin
           if (launch) begin
             if (levels == 2'd0) begin
-              state <= last_batch ? STATE_IDLE : STATE_BATCH;
+              if (last_batch) begin
+                state <= STATE_IDLE;
+              end else begin
+                state <= STATE_BATCH;
+              end
             end else begin
               state <= STATE_LEVEL_WAIT;
             end
@@ -308,7 +317,11 @@ module level_sequencer (
         STATE_LEVEL_END: begin
           if (launch) begin
             if (level == levels) begin
-              state <= last_batch ? STATE_IDLE : STATE_BATCH;
+              if (last_batch) begin
+                state <= STATE_IDLE;
+              end else begin
+                state <= STATE_BATCH;
+              end
             end else begin
               state <= STATE_LEVEL_WAIT;
             end
@@ -383,9 +396,9 @@ module level_sequencer (
     end
   end
 
+  assign pass_level = (state == STATE_BATCH) ? 2'd0 : level;
+
   always_ff @(posedge clk) begin
-    logic [1:0] pass_level;
-    pass_level = (state == STATE_BATCH) ? 2'd0 : level;
     desc_parity <= parity;
     desc_level <= pass_level;
     desc_last_level <= (pass_level == levels);
@@ -418,6 +431,10 @@ module level_sequencer (
   logic         stage_queue;
   logic         row_event;
 
+  // Bits 63:26 of a queue entry hold level 0 output offsets, which the builder sends.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]  queue_word;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [12:0]  range_start;
   logic [12:0]  range_end;
   logic         stage_leaf;
@@ -437,7 +454,7 @@ module level_sequencer (
   always_ff @(posedge clk) begin
     launch_type <= launch_kind;
     launch_row <= row_pick;
-    launch_level <= (state == STATE_BATCH) ? 2'd0 : level;
+    launch_level <= pass_level;
     launch_parity <= parity;
     launch_last_batch <= last_batch | (head_pop & head_last);
     queue_address <= read_index[7:0];
@@ -466,8 +483,9 @@ module level_sequencer (
     stage_queue <= ~launch_level[0];
   end
 
-  assign range_start = queue_read_data[stage_queue][12:0];
-  assign range_end = queue_read_data[stage_queue][25:13];
+  assign queue_word = stage_queue ? queue_read_data[1] : queue_read_data[0];
+  assign range_start = queue_word[12:0];
+  assign range_end = queue_word[25:13];
   assign stage_leaf = (stage_level != 2'd0) && (stage_level == levels);
 
   always_ff @(posedge clk) begin

@@ -98,8 +98,6 @@ module offset_builder (
     logic [1:0]  level;
     logic        last_level;
     logic        first_batch;
-    logic        last_batch;
-    logic        chunk_last;
     logic [12:0] clamp_limit;
     logic [11:0] value_base;
     logic [14:0] leaf_valid_base;
@@ -108,13 +106,24 @@ module offset_builder (
   slot_t                 slot_in;
   slot_t [SLOT_DELAY:1]  slot_delay;
   desc_t [1:0]           desc;
+  logic [1:0]            pass_last_batch;
+  logic [1:0]            pass_chunk_last;
 
   // ---------------------------------------------------------------------------------------------
   // slot delay line
 
-  assign slot_in = '{valid: slot_valid, read: slot_read, rotation: slot_rotation, lanes: slot_lanes,
-                     first: slot_first, last: slot_last, null_row: slot_null, start: slot_start,
-                     finish: slot_end, parity: slot_parity};
+  always_comb begin
+    slot_in.valid = slot_valid;
+    slot_in.read = slot_read;
+    slot_in.rotation = slot_rotation;
+    slot_in.lanes = slot_lanes;
+    slot_in.first = slot_first;
+    slot_in.last = slot_last;
+    slot_in.null_row = slot_null;
+    slot_in.start = slot_start;
+    slot_in.finish = slot_end;
+    slot_in.parity = slot_parity;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -131,17 +140,26 @@ module offset_builder (
   // descriptors
 
   logic [1:0] desc_release;
+  desc_t      desc_in;
+
+  always_comb begin
+    desc_in.level = desc_level;
+    desc_in.last_level = desc_last_level;
+    desc_in.first_batch = desc_first_batch;
+    desc_in.clamp_limit = desc_clamp_limit;
+    desc_in.value_base = desc_value_base;
+    desc_in.leaf_valid_base = desc_leaf_valid_base;
+  end
 
   always_ff @(posedge clk) begin
-    if (desc_write) begin
-      desc[desc_parity] <= '{level: desc_level, last_level: desc_last_level,
-                             first_batch: desc_first_batch, last_batch: desc_last_batch,
-                             chunk_last: desc_chunk_last, clamp_limit: desc_clamp_limit,
-                             value_base: desc_value_base, leaf_valid_base: desc_leaf_valid_base};
-    end
-    if (desc_finish) begin
-      desc[desc_parity].last_batch <= desc_last_batch;
-      desc[desc_parity].chunk_last <= desc_chunk_last;
+    for (int parity = 0; parity < 2; parity++) begin
+      if (desc_write && desc_parity == 1'(parity)) begin
+        desc[parity] <= desc_in;
+      end
+      if ((desc_write || desc_finish) && desc_parity == 1'(parity)) begin
+        pass_last_batch[parity] <= desc_last_batch;
+        pass_chunk_last[parity] <= desc_chunk_last;
+      end
     end
   end
 
@@ -167,11 +185,15 @@ module offset_builder (
   logic [3:0]        vbit_1;
   logic              clamp_1;
   logic [12:0]       limit_1;
-  logic [3:0][31:0]  lane_data_1;
+  /* verilator lint_off UNUSEDSIGNAL */
+  desc_t             desc_1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]       lane_data_1 [4];
   logic [3:0]        lane_over_1;
   logic              clamp_hit_1;
 
-  assign limit_1 = desc[slot_delay[SLOT_DELAY].parity].clamp_limit;
+  assign desc_1 = slot_delay[SLOT_DELAY].parity ? desc[1] : desc[0];
+  assign limit_1 = desc_1.clamp_limit;
 
   always_comb begin
     clamp_hit_1 = 1'b0;
@@ -209,8 +231,9 @@ module offset_builder (
   logic [12:0]       maximum_all_2;
   logic [3:0]        vbit_2;
   logic              clamp_2;
-  logic [3:0][3:0]   greater_equal;
+  logic [3:0]        greater_equal [4];
   logic [3:0][12:0]  maximum_1;
+  logic [3:0]        selected [4];
 
   // Lane a is the maximum of lanes 0..j when it beats every lower lane and ties or beats every
   // higher one, so exactly one lane is selected for each prefix.
@@ -222,18 +245,18 @@ module offset_builder (
     end
     for (int prefix = 0; prefix < 4; prefix++) begin
       maximum_1[prefix] = '0;
-      for (int a = 0; a <= prefix; a++) begin
-        logic selected;
-        selected = 1'b1;
-        for (int b = 0; b <= prefix; b++) begin
+      selected[prefix] = '0;
+      for (int a = 0; a < 4; a++) begin
+        selected[prefix][a] = (a <= prefix);
+        for (int b = 0; b < 4; b++) begin
           if (b < a && greater_equal[b][a]) begin
-            selected = 1'b0;
+            selected[prefix][a] = 1'b0;
           end
-          if (b > a && !greater_equal[a][b]) begin
-            selected = 1'b0;
+          if (b > a && b <= prefix && !greater_equal[a][b]) begin
+            selected[prefix][a] = 1'b0;
           end
         end
-        if (selected) begin
+        if (selected[prefix][a]) begin
           maximum_1[prefix] = maximum_1[prefix] | clamped_1[a];
         end
       end
@@ -276,7 +299,7 @@ module offset_builder (
   logic              carry_vbit;
   logic [12:0]       range_start;
   logic [12:0]       carry_in;
-  logic [3:0][13:0]  difference;
+  logic [13:0]       difference [4];
   logic [13:0]       difference_all;
   logic [12:0]       carry_next;
 
@@ -331,6 +354,8 @@ module offset_builder (
   desc_t             desc_3;
   /* verilator lint_on UNUSEDSIGNAL */
   logic              level_zero_3;
+  logic              last_batch_3;
+  logic              chunk_last_3;
   logic              leaf_level_3;
   logic [2:0]        count_3;
   logic [3:0][12:0]  element_sum_3;
@@ -345,7 +370,9 @@ module offset_builder (
   logic [31:0]       restart_base;
   logic [8:0]        entry_index;
 
-  assign desc_3 = desc[slot_3.parity];
+  assign desc_3 = slot_3.parity ? desc[1] : desc[0];
+  assign last_batch_3 = pass_last_batch[slot_3.parity];
+  assign chunk_last_3 = pass_chunk_last[slot_3.parity];
   assign level_zero_3 = (desc_3.level == 2'd0);
   assign leaf_level_3 = desc_3.last_level & ~level_zero_3;
   assign restart_base = desc_3.first_batch ? 32'd0 : saved_base[desc_3.level];
@@ -423,18 +450,22 @@ module offset_builder (
   logic        emit_end_1;
   logic        emit_end_2;
   logic        emit_start;
+  logic        emit_last_batch;
+  logic        emit_chunk_last;
   /* verilator lint_off UNUSEDSIGNAL */
   desc_t       desc_emit;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [12:0] emit_child_start;
   logic [12:0] emit_child_end;
 
-  assign desc_emit = desc[emit_parity];
+  assign desc_emit = emit_parity ? desc[1] : desc[0];
+  assign emit_last_batch = pass_last_batch[emit_parity];
+  assign emit_chunk_last = pass_chunk_last[emit_parity];
   assign emit_leaf = desc_emit.last_level;
   assign emit_start = slot_3.valid & slot_3.finish & level_zero_3;
   assign emit_go = emit_active & (emit_index != emit_count) & output_credit_ok & (~emit_leaf | range_space);
   assign emit_end_go = emit_active & (emit_index == emit_count) & output_credit_ok
-                       & (~(emit_leaf & desc_emit.last_batch) | range_space);
+                       & (~(emit_leaf & emit_last_batch) | range_space);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -505,6 +536,8 @@ module offset_builder (
   end
 
   // leaf ranges
+  // Every leaf range that reads offsets holds a range FIFO entry from its first group on. An empty
+  // child range is not pushed, so it hands its entry back instead.
   always_ff @(posedge clk) begin
     if (reset) begin
       range_push <= 1'b0;
@@ -512,12 +545,13 @@ module offset_builder (
       range_return <= 1'b0;
     end else begin
       range_push <= (child_3 && leaf_level_3 && (child_end_3 != child_start_3))
-                    || (slot_3.valid && slot_3.finish && leaf_level_3 && desc_3.last_batch)
+                    || (slot_3.valid && slot_3.finish && leaf_level_3 && last_batch_3)
                     || (emit_read_2 && (emit_child_end != emit_child_start))
                        && desc_emit.last_level
-                    || (emit_end_2 && desc_emit.last_level && desc_emit.last_batch);
-      range_take <= (emit_go && emit_leaf) || (emit_end_go && emit_leaf && desc_emit.last_batch);
-      range_return <= emit_read_2 && desc_emit.last_level && (emit_child_end == emit_child_start);
+                    || (emit_end_2 && desc_emit.last_level && emit_last_batch);
+      range_take <= (emit_go && emit_leaf) || (emit_end_go && emit_leaf && emit_last_batch);
+      range_return <= (emit_read_2 && desc_emit.last_level && (emit_child_end == emit_child_start))
+                      || (child_3 && leaf_level_3 && slot_3.read && (child_end_3 == child_start_3));
     end
   end
 
@@ -527,13 +561,13 @@ module offset_builder (
       range_valid_start <= desc_emit.leaf_valid_base + 15'(emit_child_start);
       range_count <= emit_child_end - emit_child_start;
       range_job_end <= emit_end_2;
-      range_release <= desc_emit.chunk_last;
+      range_release <= emit_chunk_last;
     end else begin
       range_value_start <= desc_3.value_base + child_start_3[11:0];
       range_valid_start <= desc_3.leaf_valid_base + 15'(child_start_3);
       range_count <= child_end_3 - child_start_3;
       range_job_end <= slot_3.finish;
-      range_release <= desc_3.chunk_last;
+      range_release <= chunk_last_3;
     end
   end
 
@@ -558,8 +592,8 @@ module offset_builder (
       element_vbit <= {3'b0, queue_read_data[58]};
       element_end <= emit_end_2;
       element_level <= 2'd0;
-      element_last_batch <= desc_emit.last_batch;
-      element_job_end <= desc_emit.last_level & desc_emit.last_batch;
+      element_last_batch <= emit_last_batch;
+      element_job_end <= desc_emit.last_level & emit_last_batch;
     end else begin
       element_count <= slot_3.finish ? 3'd0 : count_3;
       for (int lane = 0; lane < 4; lane++) begin
@@ -568,8 +602,8 @@ module offset_builder (
       element_vbit <= element_valid_3;
       element_end <= slot_3.finish;
       element_level <= desc_3.level;
-      element_last_batch <= desc_3.last_batch;
-      element_job_end <= desc_3.last_level & desc_3.last_batch;
+      element_last_batch <= last_batch_3;
+      element_job_end <= desc_3.last_level & last_batch_3;
     end
   end
 

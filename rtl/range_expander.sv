@@ -262,13 +262,7 @@ module range_expander (
   logic          marker_needs_row;
   logic          marker_go;
   logic          current_consumed;
-
-  logic [3:0][1:0]  lane_step;
-  logic [3:0]       lane_from_current;
-  logic [3:0][1:0]  lane_offset;
-  logic [3:0][2:0]  lane_low;
-  logic [3:0][9:0]  lane_index_next;
-  logic [3:0][12:0] lane_vindex_next;
+  logic [3:0]    wrapped_lanes;
 
   // advanced copies of the window entries
   logic [11:0]   current_value_advanced;
@@ -446,42 +440,49 @@ module range_expander (
     end
   end
 
+  // lanes below the fill position belong to the next row
+  assign wrapped_lanes = (4'b0001 << position) - 4'b0001;
+
   // lane register
   // Lane q takes output position q of the row, so it holds element (q - position) mod 4 of this
   // cycle's run: the current range first, then the next one.
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_step[lane] = 2'(lane) - position;
-      lane_from_current[lane] = ({1'b0, lane_step[lane]} < take_current);
-      lane_offset[lane] = lane_from_current[lane] ? lane_step[lane] : (lane_step[lane] - take_current[1:0]);
-      if (lane_from_current[lane]) begin
-        lane_low[lane] = {1'b0, current_value[1:0]} + {1'b0, lane_offset[lane]};
-        lane_index_next[lane] = lane_low[lane][2] ? current_value_high : current_value[11:2];
-        lane_vindex_next[lane] = lane_low[lane][2] ? current_valid_high : current_valid_index[14:2];
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_select
+    logic [1:0]  step;
+    logic        from_current;
+    logic [1:0]  offset;
+    logic [2:0]  low;
+    logic [9:0]  index_next;
+    logic [12:0] vindex_next;
+
+    assign step = 2'(lane) - position;
+    assign from_current = ({1'b0, step} < take_current);
+    assign offset = from_current ? step : (step - take_current[1:0]);
+    assign low = from_current ? ({1'b0, current_value[1:0]} + {1'b0, offset})
+                              : ({1'b0, next_value[1:0]} + {1'b0, offset});
+
+    always_comb begin
+      if (from_current) begin
+        index_next = low[2] ? current_value_high : current_value[11:2];
+        vindex_next = low[2] ? current_valid_high : current_valid_index[14:2];
       end else begin
-        lane_low[lane] = {1'b0, next_value[1:0]} + {1'b0, lane_offset[lane]};
-        lane_index_next[lane] = lane_low[lane][2] ? next_value_high : next_value[11:2];
-        lane_vindex_next[lane] = lane_low[lane][2] ? next_valid_high : next_valid_index[14:2];
+        index_next = low[2] ? next_value_high : next_value[11:2];
+        vindex_next = low[2] ? next_valid_high : next_valid_index[14:2];
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      lane_valid <= '0;
-    end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        lane_valid[lane] <= issue && ({1'b0, lane_step[lane]} < take_total);
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lane_valid[lane] <= 1'b0;
+      end else begin
+        lane_valid[lane] <= issue && ({1'b0, step} < take_total);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_slice[lane] <= lane_low[lane][1:0];
-      lane_index[lane] <= lane_index_next[lane];
-      lane_vindex[lane] <= lane_vindex_next[lane];
-      lane_tag[lane] <= (2'(lane) >= position) ? tag : tag_next_row;
+    always_ff @(posedge clk) begin
+      lane_slice[lane] <= low[1:0];
+      lane_index[lane] <= index_next;
+      lane_vindex[lane] <= vindex_next;
+      lane_tag[lane] <= wrapped_lanes[lane] ? tag_next_row : tag;
     end
   end
 

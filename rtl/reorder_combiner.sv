@@ -40,37 +40,50 @@ module reorder_combiner (
   localparam int SLOTS = gather_pkg::COMBINER_ROWS;
   localparam int SLOT_BITS = $clog2(SLOTS);
 
-  logic [SLOTS-1:0]                 slot_closed;
-  logic [SLOTS-1:0]                 slot_last;
-  logic [SLOTS-1:0][5:0]            slot_tag;
-  logic [SLOTS-1:0][3:0]            slot_issued;
-  logic [SLOTS-1:0][3:0]            slot_arrived;
-  logic [SLOTS-1:0][3:0][31:0]      slot_data;
-  logic [SLOTS-1:0][3:0]            slot_vbit;
+  // Slot state is kept in unpacked arrays, which every simulator indexes by a loop variable.
+  logic [SLOTS-1:0]      slot_closed;
+  logic [SLOTS-1:0]      slot_last;
+  logic [5:0]            slot_tag [SLOTS];
+  logic [3:0]            slot_issued [SLOTS];
+  logic [3:0]            slot_arrived [SLOTS];
+  logic [31:0]           slot_data [SLOTS][4];
+  logic [3:0]            slot_vbit [SLOTS];
 
-  logic [SLOTS-1:0]                 open_hit;
-  logic [SLOTS-1:0]                 close_hit;
-  logic [SLOTS-1:0][3:0]            issue_hit;
-  logic [SLOTS-1:0][3:0]            response_hit;
-  logic [SLOTS-1:0][3:0][31:0]      response_select_data;
-  logic [SLOTS-1:0][3:0]            response_select_vbit;
+  logic [5:0]            issue_tag_lane [4];
+  logic [5:0]            response_tag_source [4];
+  logic [1:0]            response_lane_source [4];
+  logic [31:0]           response_data_source [4];
 
-  logic [SLOTS-1:0]                 complete;
-  logic [SLOTS-1:0]                 upper;
-  logic [SLOTS-1:0]                 complete_upper;
-  logic [SLOTS-1:0]                 first_upper;
-  logic [SLOTS-1:0]                 first_any;
-  logic                             found_upper;
-  logic                             found_any;
-  logic [SLOTS-1:0]                 pick;
-  logic                             pick_valid;
-  logic [SLOTS-1:0]                 picked;
-  logic                             picked_valid;
-  logic [5:0]                       picked_tag;
-  logic [3:0][31:0]                 picked_data;
-  logic [3:0]                       picked_vbit;
-  logic [3:0]                       picked_mask;
-  logic                             picked_last;
+  logic [SLOTS-1:0]      open_hit;
+  logic [SLOTS-1:0]      close_hit;
+  logic [3:0]            issue_hit [SLOTS];
+  logic [3:0]            response_hit [SLOTS];
+  logic [31:0]           response_select_data [SLOTS][4];
+  logic [3:0]            response_select_vbit [SLOTS];
+
+  logic [SLOTS-1:0]      complete;
+  logic [SLOTS-1:0]      upper;
+  logic [SLOTS-1:0]      complete_upper;
+  logic [SLOTS-1:0]      first_upper;
+  logic [SLOTS-1:0]      first_any;
+  logic                  found_upper;
+  logic                  found_any;
+  logic [SLOTS-1:0]      pick;
+  logic                  pick_valid;
+  logic [SLOTS-1:0]      picked;
+  logic                  picked_valid;
+  logic [5:0]            picked_tag;
+  logic [3:0][31:0]      picked_data;
+  logic [3:0]            picked_vbit;
+  logic [3:0]            picked_mask;
+  logic                  picked_last;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : port_lane
+    assign issue_tag_lane[lane] = issue_tag[lane];
+    assign response_tag_source[lane] = response_tag[lane];
+    assign response_lane_source[lane] = response_lane[lane];
+    assign response_data_source[lane] = response_data[lane];
+  end
 
   // command and response decode
   always_comb begin
@@ -78,16 +91,16 @@ module reorder_combiner (
       open_hit[slot] = open_valid && (open_tag[SLOT_BITS-1:0] == SLOT_BITS'(slot));
       close_hit[slot] = close_valid && (close_slot == SLOT_BITS'(slot));
       for (int lane = 0; lane < 4; lane++) begin
-        issue_hit[slot][lane] = issue_valid[lane] && (issue_tag[lane][SLOT_BITS-1:0] == SLOT_BITS'(slot));
+        issue_hit[slot][lane] = issue_valid[lane] && (issue_tag_lane[lane][SLOT_BITS-1:0] == SLOT_BITS'(slot));
         response_hit[slot][lane] = 1'b0;
         response_select_data[slot][lane] = '0;
         response_select_vbit[slot][lane] = 1'b0;
         for (int source = 0; source < 4; source++) begin
           if (response_valid[source]
-              && (response_tag[source][SLOT_BITS-1:0] == SLOT_BITS'(slot))
-              && (response_lane[source] == 2'(lane))) begin
+              && (response_tag_source[source][SLOT_BITS-1:0] == SLOT_BITS'(slot))
+              && (response_lane_source[source] == 2'(lane))) begin
             response_hit[slot][lane] = 1'b1;
-            response_select_data[slot][lane] = response_select_data[slot][lane] | response_data[source];
+            response_select_data[slot][lane] = response_select_data[slot][lane] | response_data_source[source];
             response_select_vbit[slot][lane] = response_select_vbit[slot][lane] | response_vbit[source];
           end
         end
@@ -102,8 +115,10 @@ module reorder_combiner (
     if (reset) begin
       slot_busy <= '0;
       slot_closed <= '0;
-      slot_issued <= '0;
-      slot_arrived <= '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_issued[slot] <= '0;
+        slot_arrived[slot] <= '0;
+      end
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (open_hit[slot]) begin

@@ -46,14 +46,12 @@ module request_crossbar (
   logic [3:0]                   slice_ok;
 
   // routing
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      issued[slice] = '0;
-      for (int lane = 0; lane < 4; lane++) begin
-        lane_hit[slice][lane] = lane_valid[lane] && (lane_slice[lane] == 2'(slice));
-        issued[slice] = issued[slice] + 3'(lane_hit[slice][lane]);
-      end
+  for (genvar slice = 0; slice < 4; slice++) begin : route
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_route
+      assign lane_hit[slice][lane] = lane_valid[lane] && (lane_slice[lane] == 2'(slice));
     end
+    assign issued[slice] = 3'(lane_hit[slice][0]) + 3'(lane_hit[slice][1])
+                           + 3'(lane_hit[slice][2]) + 3'(lane_hit[slice][3]);
   end
 
   // channel registers
