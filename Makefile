@@ -63,6 +63,89 @@ $(addprefix vt-,$(LEVELS)): vt-%: synth-%
 $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf build/$*
 
+# gather_slice back end: clock tree, routing and GDS, one database a stage
+SLICE_RESULTS := $(call results,gather_slice)
+
+.PHONY: cts-gather_slice grt-gather_slice route-gather_slice final-gather_slice
+
+cts-gather_slice: place-gather_slice
+	$(call orfs,gather_slice,cts)
+
+grt-gather_slice: cts-gather_slice
+	$(call orfs,gather_slice,grt)
+
+route-gather_slice: grt-gather_slice
+	$(call orfs,gather_slice,route)
+
+final-gather_slice: route-gather_slice
+	$(call orfs,gather_slice,finish)
+
+# gather_slice views for the top: abstract LEF and a timing model per corner, each corner in a
+# session of its own. They come from the final database once there is one, else from the tree.
+SLICE_VIEWS := build/gather_slice/views
+SLICE_VIEW_SOURCE ?= $(if $(wildcard $(SLICE_RESULTS)/6_final.odb),6_final,4_cts)
+SLICE_VIEW_CORNERS := slow fast typical
+
+.PHONY: views-gather_slice
+views-gather_slice:
+	@test -f $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb || { echo "no $(SLICE_VIEW_SOURCE).odb: run make cts-gather_slice first"; exit 1; }
+	mkdir -p $(SLICE_VIEWS)
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/gather_slice_func.sdc > $(SLICE_VIEWS)/gather_slice_views.sdc
+	for corner in $(SLICE_VIEW_CORNERS); do \
+	    $(call orfs,gather_slice,run RUN_SCRIPT=flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        CORNERS=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(abspath $(SLICE_VIEWS)) \
+	        VIEW_SDC=$(abspath $(SLICE_VIEWS))/gather_slice_views.sdc VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0)) || exit 1; \
+	done
+	@ls -l $(SLICE_VIEWS)
+
+# gather_slice sign-off: the signoff command, then the project's own scan and Vt checks on the
+# routed netlist
+.PHONY: scan-gather_slice vt-final-gather_slice signoff-gather_slice
+
+scan-gather_slice:
+	scripts/scan_shift_sim --top gather_slice $(SLICE_RESULTS)/6_final.v
+
+vt-final-gather_slice:
+	scripts/vt_report --top gather_slice $(SLICE_RESULTS)/6_final.v
+
+signoff-gather_slice: final-gather_slice views-gather_slice
+	signoff run signoff/gather_slice.toml --out build/signoff/gather_slice -j $(NUM_CORES)
+	$(MAKE) --no-print-directory scan-gather_slice vt-final-gather_slice
+
+# gather_engine: the slices come in as hard macros, by their views
+$(SLICE_VIEWS)/gather_slice.lef:
+	$(MAKE) --no-print-directory cts-gather_slice
+	$(MAKE) --no-print-directory views-gather_slice
+
+synth-gather_engine: | $(SLICE_VIEWS)/gather_slice.lef
+
+# Setup timing of a placed level with scan_en held low, as sign-off's functional mode times it
+.PHONY: $(addprefix timing-,$(LEVELS))
+$(addprefix timing-,$(LEVELS)): timing-%: place-%
+	$(call orfs,$*,run RUN_SCRIPT=flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=report_timing)
+
+# CI: signoff --early on every level, each on its placed database. Every level runs, and the target
+# fails when any of them fails.
+.PHONY: early-ci
+# The top is judged on its synthesized netlist, so that CI needs no top placement.
+early-ci: place-gather_slice synth-gather_engine
+	@status=0; \
+	signoff run signoff/gather_slice.toml --early $(call results,gather_slice)/3_3_place_gp.odb \
+	    --out build/signoff/gather_slice.early || status=1; \
+	signoff run signoff/gather_engine.toml --early $(call results,gather_engine)/1_2_yosys.v \
+	    --out build/signoff/gather_engine.early || status=1; \
+	exit $$status
+
+# The same on the placed top
+.PHONY: early-placed
+early-placed: $(addprefix place-,$(LEVELS))
+	@status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --early $(call results,$$level)/3_3_place_gp.odb \
+	        --out build/signoff/$$level.early || status=1; \
+	done; \
+	exit $$status
+
 # CI: the partition through global placement, with the flow checks
 .PHONY: flow-ci
 flow-ci: check-gather_slice
@@ -76,3 +159,10 @@ help:
 	@echo "make check-LEVEL           place-LEVEL, then the flow checks"
 	@echo "make vt-LEVEL              Vt report of the synthesized netlist"
 	@echo "make flow-ci               check-gather_slice"
+	@echo "make timing-LEVEL          setup timing of the placed level, scan_en low"
+	@echo "make early-ci              signoff --early on every placed level"
+	@echo "make cts-gather_slice      clock tree (also grt-, route-, final-gather_slice)"
+	@echo "make views-gather_slice    LEF and slow, fast and typical Liberty of the slice"
+	@echo "make signoff-gather_slice  slice to GDS, views, signoff, scan shift and Vt report"
+
+include mk/checks.mk

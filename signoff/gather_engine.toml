@@ -4,7 +4,7 @@ design = "designs/gather_engine.json"
 patience = 4
 
 [files]
-synth = "build/gather_engine/results/asap7/gather_engine/base/1_synth.v"
+synth = "build/gather_engine/results/asap7/gather_engine/base/1_2_yosys.v"
 odb = "build/gather_engine/results/asap7/gather_engine/base/6_final.odb"
 gds = "build/gather_engine/results/asap7/gather_engine/base/6_final.gds"
 

@@ -29,6 +29,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Only for the typical timing model of the abstract views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 # Adders are mapped by ABC for delay, not to the kit's full- and half-adder cells.
@@ -60,15 +62,30 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export PLACE_DENSITY = 0.55
+# The logic sits between the banks and is drawn toward the north pins. At 0.55 and no padding it
+# packed to 94% locally after the hold repair, and detailed routing needed 20 minutes an iteration.
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/setup.tcl
 
 # Clock tree
-export PRE_CTS_TCL = $(FLOW_LIB)/setup.tcl
+# The tree is routed on M5, whose resistance is well below the platform's clock wire estimate.
+export CLOCK_WIRE_LAYER = M5
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_pre.tcl
+# Three sizes of the approved clock buffers keep the tree builder's characterization short. Clock gates
+# drive their registers directly, so the levels are balanced across them.
+SLICE_CLOCK_BUFFERS = $(filter BUFx4_% BUFx8_% BUFx12f_%,$(CTS_BUF_LIST))
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(SLICE_CLOCK_BUFFERS)}
+export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 4
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Finishing
+# The kit's fakeram macros have an abstract only, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram.*

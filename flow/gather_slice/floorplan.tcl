@@ -19,8 +19,10 @@ set core_height [flow_ceil_to [expr {$bank_height + 2.0}] 2.16]
 set core_width [expr {round($core_area / $core_height / 0.432) * 0.432}]
 
 # A 1.08 um margin keeps the boundary pins clear of the rows.
+# The die is half an M5 pitch wider than the core and its margins (an odd number of half pitches),
+# so that a copy mirrored about the vertical axis still has its pins on the M5 tracks (offset 0.012 um).
 set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
+set die_width [expr {$core_width + 2 * $margin + 0.024}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

@@ -9,7 +9,7 @@ if {[llength $flops] != $all_flops} {
     error "scan: [expr {$all_flops - [llength $flops]}] scan flops are not clocked from clk"
 }
 
-set ordered [scan::order_by_location $flops 10.8]
+set ordered [scan::order_by_clock $flops 10.8]
 set chain 0
 foreach segment [scan::segments $ordered 2] {
     scan::stitch [scan::port_net "scan_in\[$chain\]"] $segment [list port "scan_out\[$chain\]"] BUFx2_ASAP7_75t_L

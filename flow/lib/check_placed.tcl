@@ -40,13 +40,27 @@ if {$names_only} {
 }
 
 # Unconstrained endpoints, unclocked registers, loops
-# check_setup prints a warning for each kind of fault it finds.
+# check_setup prints a warning for each kind of fault it finds. Asynchronous inputs that the level
+# names in FLOW_ASYNC_INPUTS are bounded by set_max_delay alone, so they may lack an input delay.
 sta::redirect_string_begin
-check_setup -verbose
+check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
 if {$setup_report ne ""} {
     puts $setup_report
     fail "check_setup is not clean"
+}
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay
+set input_report [string trim [sta::redirect_string_end]]
+set async_inputs [expr {[info exists ::env(FLOW_ASYNC_INPUTS)] ? $::env(FLOW_ASYNC_INPUTS) : {}}]
+foreach line [lrange [split $input_report "\n"] 1 end] {
+    set port [string trim $line]
+    if {$port ni $async_inputs} {
+        fail "input $port has no input delay"
+    }
+}
+if {$input_report ne ""} {
+    puts $input_report
 }
 
 # Macros: placed and fixed, on the manufacturing grid, inside the core, apart from each other

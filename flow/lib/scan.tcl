@@ -204,3 +204,44 @@ proc scan::stitch {source_net flops sink buffer_master} {
         $iterm connect $previous
     }
 }
+
+# Serpentine order of {x y item} triples over vertical bands, as in order_by_location
+proc scan::serpentine {keyed band} {
+    set ranked {}
+    foreach entry $keyed {
+        lassign $entry x y item
+        set column [expr {int($x / $band)}]
+        lappend ranked [list $column [expr {$column % 2 ? $y : -$y}] $item]
+    }
+    set ordered [lsort -integer -index 0 [lsort -real -index 1 $ranked]]
+    return [lmap entry $ordered {lindex $entry 2}]
+}
+
+# Flops grouped by the net on their clock pin, groups in serpentine order of their centres and flops
+# in serpentine order inside each group. Neighbours on a chain then mostly share a clock gate, so the
+# scan paths see the skew of one gated net only and need few hold buffers.
+proc scan::order_by_clock {flops band_um} {
+    set band [expr {$band_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set centres {}
+    dict for {net members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach flop $members {
+            lassign [$flop getLocation] flop_x flop_y
+            set x [expr {$x + $flop_x}]
+            set y [expr {$y + $flop_y}]
+        }
+        set count [llength $members]
+        lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $net]
+    }
+    set ordered {}
+    foreach net [scan::serpentine $centres $band] {
+        set keyed [lmap flop [dict get $groups $net] {concat [$flop getLocation] [list $flop]}]
+        lappend ordered {*}[scan::serpentine $keyed $band]
+    }
+    return $ordered
+}

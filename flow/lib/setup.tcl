@@ -75,3 +75,11 @@ proc flow_macro_area {} {
 proc flow_ceil_to {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
 }
+
+# Clock wire parasitics
+# The platform estimates every clock wire at its signal average. A level that routes its tree on one
+# layer names it in CLOCK_WIRE_LAYER, so that the tree builder and the repairs before global routing
+# see that layer's resistance.
+if {[info exists ::env(CLOCK_WIRE_LAYER)] && $::env(CLOCK_WIRE_LAYER) ne ""} {
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}

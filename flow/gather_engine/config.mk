@@ -1,0 +1,103 @@
+# gather_engine flow settings (ORFS)
+# DONT_USE_CELLS and CTS_BUF_LIST come from the project's Makefile, because the platform overwrites them.
+
+export DESIGN_NAME = gather_engine
+export PLATFORM    = asap7
+
+FLOW_DIR = flow/gather_engine
+FLOW_LIB = flow/lib
+
+# Sources
+# The slice is a hard macro here. Its RTL is parsed, because slang resolves every module it reads,
+# but is kept as a black box and not elaborated.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = rtl/gather_pkg.sv \
+                       rtl/gather_slice.sv \
+                       $(sort $(wildcard rtl/slice_*.sv)) \
+                       rtl/sram_256x128.sv \
+                       rtl/sram_256x32.sv \
+                       rtl/reset_synchronizer.sv \
+                       rtl/reset_pipeline.sv \
+                       rtl/sram_256x64.sv \
+                       rtl/regfile_64x64.sv \
+                       rtl/control_registers.sv \
+                       rtl/fill_router.sv \
+                       rtl/selection_fifo.sv \
+                       rtl/stream_fifo.sv \
+                       rtl/stream_skid_buffer.sv \
+                       rtl/range_fifo.sv \
+                       rtl/level_sequencer.sv \
+                       rtl/offset_builder.sv \
+                       rtl/range_expander.sv \
+                       rtl/request_crossbar.sv \
+                       rtl/response_crossbar.sv \
+                       rtl/reorder_combiner.sv \
+                       rtl/reorder_buffer.sv \
+                       rtl/output_packer.sv \
+                       rtl/clock_gate.sv \
+                       rtl/gather_engine.sv
+export SYNTH_BLACKBOXES = gather_slice
+export SDC_FILE = constraints/gather_engine_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export FLOW_SCAN_EN_FREE = 1
+# Bounded by set_max_delay alone, without an input delay
+export FLOW_ASYNC_INPUTS = rst_n ctl_rst_n
+
+# Libraries and corners
+# The slice's abstract and timing views come from its own run (make views-gather_slice). Synthesis
+# does not read them, so only the corner lists and the LEFs name them.
+SLICE_VIEWS ?= build/gather_slice/views
+SRAM_NAMES = fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) \
+                         $(SLICE_VIEWS)/gather_slice.lef
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/gather_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/gather_slice_fast.lib
+
+# Synthesis
+# Adders are mapped by ABC for delay, not to the kit's full- and half-adder cells.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Synthesis maps to LVT and RVT only, as in the slice; SLVT is left to the timing repair.
+do-yosys do-yosys-canonicalize: override DONT_USE_CELLS += *_ASAP7_75t_SL
+
+# The slice's own banks are read by synthesis alone, so that its parsed RTL resolves.
+SLICE_SRAM_LIBS = $(foreach name,fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+do-yosys do-yosys-canonicalize: export LIB_FILES += $(SLICE_SRAM_LIBS)
+
+# Floorplan
+# The outline is fixed in geometry.tcl. The notch is taken out after the floorplan is made.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/notch.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# Every macro is placed by script and locked, so the macro placer only checks that they fit.
+export RTLMP_ARGS = -halo_width 0 -halo_height 0 -report_directory $(OBJECTS_DIR)/rtlmp
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export SCAN_ENABLE_PORT = scan_en
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/setup.tcl
+
+# Routing
+# Signals up to M7. M8 and M9 carry only the supply.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+# The platform gives M8 and M9 no resistance, which stops the power grid analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(FLOW_LIB)/upper_layers.tcl
