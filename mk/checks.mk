@@ -4,6 +4,7 @@
 
 # Reference model self-test
 model:
+	mkdir -p build/model
 	verilator --binary --timing -j 2 -Wno-fatal -Mdir build/model --top-module gather_model_test \
 		tb/gather_model_pkg.sv tb/gather_model_test.sv
 	build/model/Vgather_model_test
@@ -14,6 +15,7 @@ bench:
 
 # The checks that CI runs on every landing
 bench-ci:
+	mkdir -p build/signoff
 	signoff run signoff/gather_engine.toml --only $(CI_CHECKS) --out build/signoff/ci_engine -j $(NUM_CORES)
 	signoff run signoff/gather_slice.toml --only lock,design --out build/signoff/ci_slice -j $(NUM_CORES)
 
