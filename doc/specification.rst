@@ -1,0 +1,404 @@
+Gather engine specification
+===========================
+
+The gather engine is the nested-list take and gather stage of one query pipeline of the accelerator.
+It holds one column chunk in SRAM, takes a selection of parent rows, walks up to four list levels, and
+sends the gathered list offsets and leaf values to the column writer. It runs at 900 MHz on ASAP7
+with the yield-approved cell list. The engine is built as four copies of a hardened partition, the
+gather slice, which holds the chunk, and a top level that walks the levels and puts the answers back
+in order.
+
+What is seen at the ports and registers is specified in the interface document. This document
+describes how the engine does it, and derives the sizes and margins of the implementation.
+
+Operation
+---------
+
+A job arrives on the selection stream as four row indexes a beat. The beats enter a small input FIFO,
+and the level sequencer starts the job once the chunk is loaded and ``ENABLE`` is set, capturing the
+configuration registers. It cuts the job into batches of up to 256 rows and runs each batch level by
+level.
+
+At level 0 the offset builder reads ``off_0[r]`` and ``off_0[r+1]`` for each row through the offset
+lane, clamps them, sends the row's end offset to the output packer and writes the child range into a
+level queue. Each further level reads the ranges of the previous level from one queue and reads the
+offsets of each range in conflict-free groups of up to four, one offset per slice. The lengths are
+prefix-summed into output offsets against a running base that each level keeps across the batches of
+a job, and the child ranges go into the other queue. The two queues are single-port 256x64 macros used
+ping-pong, so each queue sees one access a cycle.
+
+The last offset level does not write a queue. Its child ranges go through a small range FIFO straight
+to the range expander, which turns them into leaf requests, four consecutive leaves a cycle, so the
+last level's offsets and the leaf values are read in one pass. The request crossbar sends each leaf
+request to slice ``index mod 4``, where it waits in the slice's request queue for the value bank. The
+answers come back out of order through the response crossbar to the reorder buffer, which combines
+them into rows of four values and releases the rows in order to the output packer.
+
+Because offsets only grow, the children of one contiguous range form one contiguous range, so every
+level carries exactly one range per selected row. Malformed offsets are clamped so that this stays
+true, as the interface document gives.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``control_registers``
+     - ``ctl_clk``
+     - AXI4-Lite slave, configuration registers, reads of the status bits and counters
+   * - ``level_sequencer``
+     - ``clk``
+     - input FIFO, job start and end, batches, level order, queue ping-pong, chunk release, error bits and
+       counters
+   * - ``offset_builder``
+     - ``clk``
+     - clamping, lengths, prefix sums with the running base, child ranges into a level queue or the
+       range FIFO
+   * - ``range_expander``
+     - ``clk``
+     - ranges into offset-lane groups and value-lane requests, reorder row allocation
+   * - ``request_crossbar``
+     - ``clk``
+     - routes requests to slice ``index mod 4`` and counts each slice's queue credits
+   * - ``gather_slice``
+     - ``clk``
+     - the partition: request queue and arbiter, offset, value and validity banks, fill writes, responses
+   * - ``response_crossbar``
+     - ``clk``
+     - carries slice responses to the offset builder and the reorder buffer
+   * - ``reorder_buffer``
+     - ``clk``
+     - combiner of open rows, 64 rows of 192 bits in three 64x64 macros, in-order read
+   * - ``output_packer``
+     - ``clk``
+     - the offsets and values streams
+   * - ``fill_router``
+     - ``clk``
+     - fill port, chunk state, broadcast of fill beats to the slices
+
+SRAMs, clock gates and reset synchronizers are used only through the wrappers ``sram_256x128``,
+``sram_256x64``, ``sram_256x32``, ``regfile_64x64``, ``clock_gate`` and ``reset_synchronizer``.
+Sizes shared between the levels are constants of ``gather_pkg``, because the slice is placed with no
+parameter override.
+
+Request and response lanes
+--------------------------
+
+Every slice has two read lanes. The offset lane has a fixed latency and no queue: the expander issues
+at most one offset per slice per cycle, so the answers return in order and aligned, and the offset
+builder needs no reorder storage. The value lane carries up to four requests a cycle into the slice's
+request queue, and the slice's arbiter grants the value bank one request every cycle while one is
+waiting. Each value request carries its reorder row tag (6 bits) and its lane in the row (2 bits), so
+the slice may serve its queue in any order. The request crossbar keeps a credit count per slice,
+starting at ``REQUEST_QUEUE_DEPTH``, and the expander stops issuing to a slice without credit.
+
+The offset lane has priority on the validity bank. Each lane keeps the last validity word that it read
+(32 bits, that is 32 consecutive local elements), so the lanes meet on the validity bank about once
+every 32 elements of a contiguous range, and the value lane then waits one cycle.
+
+A value request reaches the reorder combiner six edges after the expander's register without conflict,
+within the sheet's seven:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - request crossbar register in the channel
+   * - 2
+     - slice input register
+   * - 3
+     - value bank (the arbiter drives the macro address directly, with a bypass when the queue is empty)
+   * - 4
+     - slice response register
+   * - 5
+     - response crossbar register in the channel
+   * - 6
+     - reorder combiner
+
+The arbiter-to-macro path is the slice's longest path, with the hold buffers that the macro pins need,
+and has its own budget (see `Timing budgets`_).
+
+Throughput
+----------
+
+The workload is a column of three offset levels whose list lengths are uniform in 1 to 8, with each
+top-level row selected with probability one half. A selected row then needs 2 + 5.5 + 21.3 = 28.8
+offset reads and 91.1 leaf reads. Through one shared four-element path that would be 120 reads a row,
+at most 3.03 leaves a cycle with no conflict at all, so the offset lane is separate and the last offset
+level is fused with the leaf pass. The leaf reads then bound the pass at 91.1 / 4 = 22.8 cycles a row.
+Level 0 adds one queue write a row and level 1 about 1.75 conflict-free groups, which gives
+91.1 / 25.6 = 3.57 leaves a cycle before conflicts. A job also pays about 47 cycles of level hand-overs
+and drain. A full chunk holds 4,096 values, about 44 top-level rows of this column, so a job of about 22
+rows gives about 3.3 leaves a cycle. The target is 3.0.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Kit macro
+     - Size (um)
+     - Count
+     - Level
+   * - value bank, 256x128 (1,024 values)
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1 per slice
+     - slice
+   * - offset bank, 256x64 (512 offsets)
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1 per slice
+     - slice
+   * - validity bank, 256x32 (8,192 bits)
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1 per slice
+     - slice
+   * - level queues, 256x64
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2
+     - top
+   * - reorder buffer, 64x64 1R1W
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 3
+     - top
+
+That is 17 macros as placed, 2,457.8 um\ :sup:`2` in each slice and 2,107.7 um\ :sup:`2` at the top.
+The kit's SRAM Liberty views are typical only, so their paths carry a 10% derate and every figure that
+rests on them is an estimate. The kit's model of ``fakeregfile_64x64`` has ports that differ from its
+LEF and Liberty, so the project keeps its own model of that macro.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 1.111 ns
+     - everything but the AXI4-Lite slave
+   * - ``ctl_clk``
+     - 2.222 ns
+     - ``control_registers``
+
+``ctl_clk`` is divided from ``clk`` outside the engine, with its rising edges on every second rising
+edge of ``clk``. Both clocks are created on their ports and timed as one synchronous pair, so a
+transfer between them is an ordinary path of one ``clk`` period. The two trees are balanced against
+each other, because a difference in insertion delay is skew on every transfer between them. Status
+bits and counters stay in the ``clk`` domain and ``control_registers`` reads them directly, and
+configuration and the clear command reach ``clk`` logic as levels. No toggle crosses between the
+clocks.
+
+Each reset goes through a two-stage ``reset_synchronizer`` on its own clock. The core's synchronized
+reset then passes two pipeline flip-flops, ``reset_stage[0]`` and ``reset_stage[1]``. Top logic uses
+``reset_stage[1]``, and each slice registers ``reset_stage[0]`` once at its boundary, so every core
+register leaves reset on the same edge. Every other flip-flop is a scan flip-flop with a synchronous
+reset, because no ASAP7 scan flip-flop has an asynchronous one. Every ready and valid output is gated
+by its domain's reset, from the synchronizer's output to the last pipeline stage, so a port closes in
+the first cycle of reset. The ``clock_gate`` wrapper passes the clock while its domain is in reset, so
+that registers behind a gate whose enable is itself held in reset still reset.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
+Every flip-flop except the reset synchronizers is on a scan chain, and no chain mixes ``clk`` and
+``ctl_clk`` flip-flops. Each slice brings out two chains on its own scan pins, and the top puts a
+segment of its own ``clk`` flip-flops in front of each slice chain, which gives eight ``clk`` chains
+and one ``ctl_clk`` chain. Clock gates are the kit's integrated clock gate with its test enable tied to
+``scan_en``.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed
+     - Signal layers
+   * - ``gather_slice``
+     - ``gather_slice``
+     - 4, mirrored about the vertical axis where that shortens wires
+     - M1 to M6
+   * - ``gather_engine``
+     - ``gather_engine``
+     - 1
+     - M1 to M7
+
+The slice's ports are registered on both sides of its boundary, and its pins sit on its north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1
+     - clock, synchronous reset from ``reset_stage[0]``, scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - the slice's scan chains
+   * - ``fill_valid``, ``fill_addr``, ``fill_data``
+     - in
+     - 1, 11, 64
+     - fill beat: the slice's own 32-bit lane in bits 31:0, and beat bit ``4m + s`` in bit ``32 + m``
+   * - ``off_req_valid``, ``off_req_index``, ``off_req_vindex``
+     - in
+     - 1, 9, 13
+     - offset-lane request: local offset index and local validity index
+   * - ``val_req_valid``, ``val_req_index``, ``val_req_vindex``, ``val_req_tag``, ``val_req_lane``
+     - in
+     - 4, 40, 52, 24, 8
+     - up to four value-lane requests a cycle
+   * - ``val_credit``
+     - out
+     - 1
+     - one request-queue entry freed
+   * - ``off_rsp_valid``, ``off_rsp_data``, ``off_rsp_vbit``
+     - out
+     - 1, 32, 1
+     - offset-lane response, three cycles after the request at the ports
+   * - ``val_rsp_valid``, ``val_rsp_data``, ``val_rsp_vbit``, ``val_rsp_tag``, ``val_rsp_lane``
+     - out
+     - 1, 32, 1, 6, 2
+     - value-lane response, three or more cycles after the request at the ports
+
+Size
+----
+
+The sheet planned about 22,000 cells for the slice and 16,000 for the top's own logic. The first
+synthesis with the approved list gave the slice 4,547 cells at a queue depth of 32, with 1,605
+flip-flops, because a slice holds little state beyond its queue (review finding R6). The depth was
+then set to 48, the top of the accepted range of 16 to 48 and the nearest to the planned size, and the
+slice synthesizes to 5,600 cells with 2,133 flip-flops, about 6,700 as placed with taps. The top's own
+logic came out larger than planned, at about 59,000 cells in the first synthesis, most of it in flip-flop
+storage: the reorder combiner (16 open rows of four lanes), the output packer's beat FIFO and the input
+FIFO. The planned sizes are corrected to these counts, and the floorplan is sized from them. No logic
+was added to reach a size, and no function was cut.
+
+.. list-table:: First synthesis of the top (cells, including buffers)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ``reorder_buffer`` (combiner 16,361)
+     - 16,940
+   * - ``output_packer`` (beat FIFO 11,925, row FIFO 2,859, two skid registers 2,458)
+     - 18,859
+   * - ``offset_builder``
+     - 6,050
+   * - ``level_sequencer`` (input FIFO 3,380)
+     - 6,117
+   * - ``range_expander`` (range FIFO 2,193, record FIFO 1,965)
+     - 6,858
+   * - ``request_crossbar``
+     - 1,302
+   * - ``control_registers``
+     - 1,283
+   * - ``fill_router``
+     - 907
+   * - ``response_crossbar``
+     - 630
+
+Floorplan
+---------
+
+The top outline is 326.16 um wide and 189.00 um high, 61,644 um\ :sup:`2` as a bounding box, with its
+northeast corner, 114.16 by 75.60 um, notched out for the decompressor. The notch has no rows, and
+placement, routing and pins are blocked inside it, which leaves a core of 51,906 um\ :sup:`2`.
+
+The southern band holds the four slices in a row, flush with the core's south edge, 4.32 um apart.
+The gap is wider than the 2.16 um row halo on each side, so the channels hold no rows and carry only the
+top's power straps. Slices 1 and 3 are mirrored about the vertical axis. The width is the core margins,
+four slices, three gaps and 12.1 um of spare width, so that each slice can still grow by 3 um:
+2.16 + 4 x 74.736 + 3 x 4.32 + 12.096 = 326.16 um. The band is 0.60 H: the core margin, the slice
+and the channel above it, 1.08 + 88.56 + 23.76 = 113.40 um, so H = 189.00 um.
+
+Slice 3 and part of slice 2 lie under the notch, so their buses run west in the channel over the
+slices. A slice has 311 pins, of which about 550 signals of slices 2 and 3 run in that channel. M4 gives
+20.8 tracks an um and M6 15.6, the router keeps 75% of them, and the power straps take 0.96 um of every
+4.32 um of M6, so the channel carries about 24.8 signals an um and needs 22.2 um, rounded to 23.76 um
+(eight rows).
+
+The west arm, 0.65 W wide north of the channel, holds the top logic and the five top macros. The
+selection input, AXI4-Lite, clocks, resets and scan pins sit on the west edge, the two output streams
+on the north edge of the west arm over the reorder buffer macros and the output packer, and the fill
+pins on the notch's west and south edges.
+
+Inside a slice (74.76 by 88.56 um), the value bank stands on the west edge, mirrored so that its pins
+face east, and the offset and validity banks are stacked on the east edge facing west. The request
+queue and lane logic sit between them, and every pin is on the north edge. The slice was sized from its
+synthesized area at 54% starting utilization: 926 um\ :sup:`2` of cells and 2,457.8 um\ :sup:`2` of banks
+over a core of 72.58 by 86.40 um. The value bank's 84 um sets the least height. The die width is an odd
+number of half M5 pitches, so that a mirrored copy keeps its pins on the M5 tracks.
+
+Power
+-----
+
+The slices route signals and supplies on M1 to M6, with M1 and M2 rails, M5 and M6 straps, and supply
+pins on M6. At the top, M8 and M9 carry power and feed the slices' M6 through M7. Static IR drop is
+shared between the levels as 2.0% for the top and 1.0% for a slice, which adds up to the sheet's 3% per
+rail. The top's analysis charges each slice with the power of its own sign-off run, which includes its
+14 mW of SRAM power. SRAM power is 7 mW for a 256x128, 4 mW for a 256x64 and 3 mW for a 256x32 or a
+64x64 1R1W macro.
+
+Cell list
+---------
+
+The yield-approved list is written by ``scripts/make_cell_list`` from the installed kit, and replaces
+the platform's don't-use list, which would also bar the scan flip-flops and clock gates. It removes
+every xp33 cell in every Vt (120 cells), the SLVT flip-flops (17), latches (6) and clock gates (10).
+The kit has no dedicated clock buffer, and its dedicated clock inverters are all x5p33 or larger, so
+the rule on clock buffers and inverters below x4 is read as a rule on the clock network. The script
+writes a list of buffers and inverters at x4 and above (26 a flavour), and the tree builder, clock
+repair and any clock ECO use only that. DFFHQx4 and DFFLQx4 are also kept out of synthesis because they
+have no scan twin. ``scripts/vt_report`` reports banned instances and the Vt mix of a netlist, and
+fails on a banned instance or on more than 25% SLVT.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside the engine
+     - Inside the engine (after 35 ps uncertainty)
+   * - ``sel_`` inputs, ``off_tready``, ``val_tready``
+     - 400 ps
+     - 676 ps to the first register
+   * - ``fill_`` inputs
+     - 390 ps
+     - 686 ps
+   * - stream outputs, ``sel_tready``, ``fill_ready``
+     - 550 ps
+     - 526 ps from the output register
+   * - ``axil_`` ports on ``ctl_clk``
+     - 1,100 ps
+     - 1,087 ps
+   * - slice ports (each side of the boundary)
+     - 555 ps
+     - 521 ps
+
+The slice's input and output registers sit next to its pins, so half a period on each side leaves the
+top's channel registers about 500 ps of wire, enough for the 330 um from slice 3 to the west arm with
+one pipeline register on the way. The longest slice path is the request queue's head to the value
+bank's address pins, which must leave room for about five hold buffers at the macro pins.
