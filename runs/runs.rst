@@ -1,0 +1,79 @@
+Run table
+=========
+
+Setup and hold at SS with 5% OCV and 35 ps setup uncertainty, from the flow's own reports (estimates
+before extraction; SRAM views typical only). Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slice 0, depth 32
+     - gather_slice
+     - global placement
+     - +140.8
+     - 0
+     - -12.6 (ideal clock)
+     - 
+     - 
+     - 722.6
+     - slice_first_synthesis
+   * - slice 1, depth 48
+     - gather_slice
+     - clock tree, stopped (RSZ-0060)
+     - +219 (placement)
+     - 0
+     - -15 (ideal clock)
+     - 
+     - 
+     - 926.1
+     - slice_first_synthesis, slice_clock_tree_hold
+   * - slice 3
+     - gather_slice
+     - clock tree
+     - 
+     - 
+     - +8.0 (1,705 hold buffers)
+     - 
+     - 
+     - 
+     - slice_clock_tree_hold
+   * - slice 4
+     - gather_slice
+     - detailed route, stopped
+     - +56.6 (global route)
+     - 0
+     - +4.0 (global route)
+     - 0
+     - 1,193 after three iterations
+     - 
+     - slice_detailed_route_density
+   * - top 1
+     - gather_engine
+     - global placement
+     - -124.3 (scan_en free), +55.8 (func)
+     - -42,671
+     - 
+     - 
+     - 
+     - 6,823 (synthesis)
+     - top_first_placement
+   * - top 2
+     - gather_engine
+     - global placement
+     - -47.4 (scan_en free), +102.8 (func)
+     - -5,993
+     - 
+     - 
+     - 
+     - 
+     - top_first_placement

@@ -6,31 +6,33 @@ AXI4-Stream, walks up to four list levels, and sends the gathered list offsets a
 128-bit AXI4-Streams. It is built for ASAP7 at 900 MHz with a yield-approved cell list, as a hardened
 gather-slice partition placed four times plus a top level with five more SRAMs.
 
-![gather_slice after global routing](runs/gather_slice_global_route.png)
+![gather_engine floorplan](runs/gather_engine_floorplan.png)
 
-The picture is the gather slice after global routing (run 4): the value bank on the west edge, the
-offset and validity banks on the east edge, and the request queue between them.
+The picture is the top's floorplan: the four slices in the southern band, the bus channel over them,
+the level queues and reorder buffer macros against the north edge of the west arm, and the notch for
+the decompressor in the northeast corner. The slice after global routing is in
+`runs/gather_slice_global_route.png`.
 
 **Status: not signed off.** Both levels have been synthesized and placed, and the slice has been taken
 through the clock tree and global routing. Neither level has reached GDS or a whole sign-off run yet.
 
 ## Targets and results
 
-Figures from commit `0da5cce` unless a row says otherwise. Bench figures are from
+Figures from commit `226d825` unless a row says otherwise. Bench figures are from
 `signoff run signoff/gather_engine.toml --only lock,design,bench` on the RTL, flow figures from the run
 records in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | slice placed WNS +219 ps; top placed WNS -124 ps (first placement) | runs/ |
+| Core clock | 900 MHz (1.111 ns) | placed WNS: slice +219 ps; top +102.8 ps with `scan_en` low, -47.4 ps with it free (estimates) | runs/runs.rst |
 | Sustained throughput | >= 3.0 leaf values a cycle | 3.871 (`bench_leaf_per_cycle`) | bench, workload |
 | Peak throughput | 1.0 value beat a cycle | 1.0 (`bench_peak_beats_per_cycle`) | bench, peak |
-| Bench | every run passes | 8 of 11 runs pass; format, resets and random fail | bench |
+| Bench | every run passes | 10 of 11 runs pass; resets fails | bench |
 | Setup and hold, SS with OCV; hold at FF | slack >= 0 | not yet measured after routing | |
 | SLVT share | <= 25% of instances per level | slice 0% at synthesis (SLVT kept out of synthesis) | vt report |
 | Banned cells | 0 | 0 in the synthesized slice | vt report |
 | Static IR drop | <= 3% per rail (top 2.0%, slice 1.0%) | not yet measured | |
-| Size | ~104,000 cells, 17 SRAMs | slice 5,600 synthesized (6,700 placed), top 59,000 synthesized; 17 SRAMs | synthesis |
+| Size | ~104,000 cells, 17 SRAMs | slice 5,600 synthesized (6,700 placed), top 58,965 synthesized (57,000 placed); 17 SRAMs | synthesis |
 | Top outline | notch 0.35 W x 0.40 H | 326.16 x 189.00 um, 61,644 um2 bounding box, 51,906 um2 core less notch | floorplan |
 
 ## What is closed and what is open
@@ -42,10 +44,11 @@ and modes, the slice flow through global placement in CI, the early sign-off of 
 
 Open:
 
-- Three bench runs fail on the RTL (format, resets, random). They are listed in `tb/pending`.
-- The top's first placement misses setup by 124 ps at SS.
+- The bench's resets run fails on the RTL (watchdog after a core reset mid-packet). It is listed in
+  `tb/pending`. Mutants and coverage are not run yet, because the bench does not pass whole.
 - The top's synthesized size (about 59,000 cells) is above the planned 32,000 of its limits file.
-- Detailed routing, GDS, views from the routed slice, and the whole sign-off run at both levels.
+- The slice's detailed routing (run 5) was still converging at this commit; GDS, views from the routed
+  slice, the top's clock tree and routing, and the whole sign-off run at both levels are not done.
 - Flat timing across the hierarchy, the four-state reset simulation, the scan-shift simulation of the
   routed netlists.
 
