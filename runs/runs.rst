@@ -77,3 +77,13 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 
      - 
      - top_first_placement
+   * - slice 5
+     - gather_slice
+     - detailed route, unfinished
+     - 
+     - 
+     - 
+     - 
+     - 5,021, 903, 895, 40, 4 after iterations 0 to 4
+     - 
+     - slice_detailed_route_density

@@ -18,3 +18,16 @@ end-of-line and M3 spacing, as in any dense ASAP7 region.
 
 The fix for run 5 is a placement density of 0.50 with one site of padding in global and detailed
 placement, rerun from global placement.
+
+Run 5, with the fix, converged:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 5021.
+    [INFO DRT-0199]   Number of violations = 903.
+    [INFO DRT-0199]   Number of violations = 895.
+    [INFO DRT-0199]   Number of violations = 40.
+    [INFO DRT-0199]   Number of violations = 4.
+
+The run had not finished its last iterations when this record was written, so its final count, the
+routed slack and the GDS are not recorded here.

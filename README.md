@@ -47,8 +47,8 @@ Open:
 - The bench's resets run fails on the RTL (watchdog after a core reset mid-packet). It is listed in
   `tb/pending`. Mutants and coverage are not run yet, because the bench does not pass whole.
 - The top's synthesized size (about 59,000 cells) is above the planned 32,000 of its limits file.
-- The slice's detailed routing (run 5) was still converging at this commit; GDS, views from the routed
-  slice, the top's clock tree and routing, and the whole sign-off run at both levels are not done.
+- The slice's detailed routing (run 5) had reached 4 violations and had not finished at this commit;
+  GDS, views from the routed slice, the top's clock tree and routing, and the whole sign-off run at both levels are not done.
 - Flat timing across the hierarchy, the four-state reset simulation, the scan-shift simulation of the
   routed netlists.
 
