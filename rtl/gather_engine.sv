@@ -1,6 +1,5 @@
-// Gather engine top level: resets, control registers, fill router, the job pipeline, the two level
-// queues and the four gather slices. Every slice port is registered on the top side too, in the
-// request crossbar, the response crossbar and the fill router.
+// Gather engine top level: resets, control registers, fill router, job pipeline, level queues and
+// the four gather slices
 
 module gather_engine (
   input  logic          clk,
@@ -70,7 +69,6 @@ module gather_engine (
 
   localparam int SLOT_BITS = $clog2(gather_pkg::COMBINER_ROWS);
 
-  // ---------------------------------------------------------------------------------------------
   // resets
 
   logic       core_reset_sync;
@@ -100,7 +98,6 @@ module gather_engine (
     .reset(control_reset)
   );
 
-  // ---------------------------------------------------------------------------------------------
   // control registers
 
   logic             config_enable;
@@ -164,7 +161,6 @@ module gather_engine (
     .val_beat_count(val_beat_count)
   );
 
-  // ---------------------------------------------------------------------------------------------
   // fill
 
   logic [3:0]        fill_valid_slice;
@@ -188,7 +184,6 @@ module gather_engine (
     .fill_data_slice(fill_data_slice)
   );
 
-  // ---------------------------------------------------------------------------------------------
   // level sequencer
 
   logic             clamp_event;
@@ -293,7 +288,6 @@ module gather_engine (
     .queue_read_data(queue_read_data)
   );
 
-  // ---------------------------------------------------------------------------------------------
   // range expander
 
   logic             output_credit_ok;
@@ -387,7 +381,6 @@ module gather_engine (
     .release_marker(release_marker)
   );
 
-  // ---------------------------------------------------------------------------------------------
   // request crossbar and slices
 
   logic [3:0]            credit_return;
@@ -546,7 +539,6 @@ module gather_engine (
 
   assign scan_out[0] = 1'b0;
 
-  // ---------------------------------------------------------------------------------------------
   // response crossbar
 
   // The offset lane answers with fixed latency, so its valid bits carry nothing the slot delay
@@ -585,7 +577,6 @@ module gather_engine (
     .credit_return(credit_return)
   );
 
-  // ---------------------------------------------------------------------------------------------
   // offset builder and level queues
 
   logic [1:0]       builder_queue_enable;
@@ -668,7 +659,6 @@ module gather_engine (
     );
   end
 
-  // ---------------------------------------------------------------------------------------------
   // reorder buffer and output packer
 
   logic              read_allowed;

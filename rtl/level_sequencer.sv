@@ -1,11 +1,8 @@
-// Level sequencer. A job starts when the chunk is loaded and ENABLE is set, and captures the
-// configuration. Each batch of up to 256 rows is run level by level: level 0 takes the rows from
-// the selection FIFO, and every further level reads the previous level's ranges from a level queue.
-// Each pass is a start record, one record per row and an end record, handed to the expander through
-// its record FIFO, plus a descriptor for the offset builder. A level that reads a queue waits until
-// the builder has finished the pass before it. The last offset level does not wait, so the next
-// batch or job starts while the leaf pass of this one runs. The unit also keeps the error bits,
-// the event counters, BUSY and the chunk release.
+// Level sequencer. A job starts when the chunk is loaded and ENABLE is set, and runs in batches of up
+// to 256 rows, level by level: level 0 takes rows from the selection FIFO and every further level
+// reads ranges from a level queue. A pass is a start record, one record per row and an end record
+// for the expander, plus a descriptor for the offset builder. We also keep the error bits, the
+// event counters, BUSY and the chunk release here.
 
 module level_sequencer (
   input  logic                  clk,
@@ -410,7 +407,6 @@ module level_sequencer (
     desc_leaf_valid_base <= leaf_valid_base;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // record pipeline: launch, row or queue read, record
 
   logic         launch_valid;
@@ -515,7 +511,6 @@ module level_sequencer (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // chunk release
   // The chunk-last job's end marker has passed the expander once release_marker is seen, so its
   // bank reads are over when no value read is outstanding. New jobs wait until chunk_loaded has
@@ -543,7 +538,6 @@ module level_sequencer (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // status and counters
   // While a clear is applied, an event in the same cycle is kept.
 

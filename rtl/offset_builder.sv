@@ -1,9 +1,8 @@
-// Offset builder. Offset-lane answers come back in order and aligned with the group that asked for
-// them, five cycles after the expander register, so a delay line carries each slot's description
-// alongside. The offsets are clamped to the next level's count, made non-decreasing with a running
-// maximum, and turned into lengths, prefix sums against the level's running base and child ranges.
-// Level 0 keeps its output offsets in the queue with the child ranges and sends them once the
-// batch's row count is known, because off_tdest[2] must be right on the packet's first beat.
+// Offset builder. Offset-lane answers return in order, five cycles after the expander register, so a
+// delay line carries each slot's description alongside. We clamp the offsets, make them
+// non-decreasing with a running maximum, and turn them into prefix sums against the level's running
+// base and into child ranges. Level 0 output offsets wait in the queue with the child ranges until
+// the batch's end is known, because off_tdest[2] must be right on the packet's first beat.
 
 module offset_builder (
   input  logic                  clk,
@@ -109,7 +108,6 @@ module offset_builder (
   logic [1:0]            pass_last_batch;
   logic [1:0]            pass_chunk_last;
 
-  // ---------------------------------------------------------------------------------------------
   // slot delay line
 
   always_comb begin
@@ -136,7 +134,6 @@ module offset_builder (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // descriptors
 
   logic [1:0] desc_release;
@@ -177,7 +174,6 @@ module offset_builder (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // stage 1: lane alignment and clamp to the next level's count
 
   slot_t             slot_1;
@@ -222,7 +218,6 @@ module offset_builder (
     clamp_1 <= clamp_hit_1 && slot_delay[SLOT_DELAY].read;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // stage 2: running maximum across the group's lanes
 
   slot_t             slot_2;
@@ -279,7 +274,6 @@ module offset_builder (
     clamp_2 <= clamp_1;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // stage 3: carry from the previous group, lengths since the carry
 
   // Each stage carries the whole slot and descriptor, and the late stages use only part of them.
@@ -347,7 +341,6 @@ module offset_builder (
     clamp_3 <= clamp_2;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // stage 4: running base, queue entries, leaf ranges, output offsets
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -435,7 +428,6 @@ module offset_builder (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // level 0 emission from queue 0
 
   logic        emit_active;
@@ -504,7 +496,6 @@ module offset_builder (
   assign emit_child_start = queue_read_data[12:0];
   assign emit_child_end = queue_read_data[25:13];
 
-  // ---------------------------------------------------------------------------------------------
   // output registers
 
   always_comb begin

@@ -1,9 +1,7 @@
-// Output packer. Output offsets arrive up to four a cycle and are packed into beats from lane 0. A
-// full beat is held back until one more element of its packet arrives or the packet ends, so the
-// packet's last beat always gets off_tlast, and a packet with no element sends one empty beat.
-// Finished beats wait in a beat FIFO whose entries the offset side reserves before it issues.
-// Rows from the reorder buffer are already value beats; they pass a small FIFO, which the
-// reorder buffer reads into only while it has room. Both streams leave through skid registers.
+// Output packer. Output offsets are packed into beats from lane 0, and a full beat is held back until
+// one more element of its packet arrives or the packet ends, so off_tlast always lands on the
+// packet's last beat. Reorder rows are already value beats and pass a small FIFO. Both streams leave
+// through skid registers.
 
 module output_packer (
   input  logic                  clk,
@@ -58,12 +56,11 @@ module output_packer (
   output logic                  val_job_done
 );
 
-  localparam int BEAT_FIFO_DEPTH = 16;
+  localparam int BEAT_FIFO_DEPTH = 8;
   localparam int ROW_FIFO_DEPTH = 4;
   localparam int BEAT_WIDTH = 141;
   localparam int ROW_WIDTH = 137;
 
-  // ---------------------------------------------------------------------------------------------
   // offset packing
 
   logic [2:0]        hold_count;
@@ -215,7 +212,6 @@ module output_packer (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // value rows
 
   logic [2:0]             row_credit;
@@ -276,7 +272,6 @@ module output_packer (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // accepted beats
 
   always_ff @(posedge clk) begin

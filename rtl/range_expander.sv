@@ -1,9 +1,8 @@
-// Range expander. The offset side splits each level range from the sequencer into groups of up
-// to four consecutive offsets, one group a cycle, so no slice gets two offsets in a cycle. The
-// value side takes leaf ranges from the range FIFO and issues up to four consecutive leaves a
-// cycle in output order, from the current range and the next one, filling reorder rows lane by
-// lane. It opens a row only while the row's combiner slot is free and the row macros have room,
-// and it closes a row once it knows whether the job ends with it.
+// Range expander. The offset side splits each level range into groups of up to four consecutive
+// offsets, one group a cycle, so no slice sees two offsets in a cycle. The value side issues up to
+// four consecutive leaves a cycle in output order, from the current leaf range and the next one,
+// and fills reorder rows lane by lane. We open a row only while its combiner slot is free and the
+// row macros have room, and close it once we know whether the job ends with it.
 
 module range_expander (
   input  logic                                  clk,
@@ -72,7 +71,6 @@ module range_expander (
   localparam int RECORD_WIDTH = 45;
   localparam int RANGE_WIDTH = 42;
 
-  // ---------------------------------------------------------------------------------------------
   // Offset side
 
   logic                     head_valid;
@@ -207,7 +205,6 @@ module range_expander (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Value side
 
   logic [1:0]                   fifo_valid;

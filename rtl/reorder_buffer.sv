@@ -1,8 +1,6 @@
-// Reorder buffer for value responses. The combiner gathers the four lanes of each output row in
-// flops and writes only complete rows into three 64x64 register files side by side (one 192-bit
-// row per tag). Rows are read in tag order as the output packer has room. The expander sees the
-// busy combiner slots and a full flag for the 64 rows, and the sequencer sees when no value read
-// is outstanding.
+// Reorder buffer for value responses. The combiner puts the four lanes of each output row together
+// and writes only complete rows into three 64x64 register files side by side, one 192-bit row per
+// tag. Rows are read in tag order while the output packer has room.
 
 module reorder_buffer (
   input  logic                                  clk,

@@ -1,8 +1,7 @@
-// Open reorder rows in flops. The expander opens a row in the slot of its tag (tag mod
-// COMBINER_ROWS) only while that slot is free, marks the lanes it requests and closes the row once
-// it knows whether the job ends there. Responses land in their slot and lane in any order. A row
-// that is closed and has every requested lane is picked, oldest first from the read pointer, and
-// written once into the row macros two cycles later.
+// Open reorder rows, held in flops until every requested lane has answered. A row lives in the slot
+// of its tag (tag mod COMBINER_ROWS), and the expander opens it only while that slot is free, so
+// every response finds its row. We write a row to the macros once it is closed and complete,
+// oldest first from the read pointer, two cycles after it is picked.
 
 module reorder_combiner (
   input  logic                                  clk,

@@ -1,7 +1,6 @@
-// Request crossbar. Each slice gets its own channel register, which the floorplan places on the way
-// to that slice. An offset group of up to four consecutive offsets gives each slice at most one
-// offset, and value lanes go to slice index mod 4. Credits count the free request-queue entries of
-// each slice, and the expander may issue only while every slice has room for two more full cycles.
+// Request crossbar with one channel register per slice. Each slice gets at most one offset of a
+// group and the value lanes whose index is its own mod 4. Credits count the free request-queue
+// entries of each slice.
 
 module request_crossbar (
   input  logic                   clk,

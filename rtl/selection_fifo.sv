@@ -1,5 +1,5 @@
-// Selection input: pin registers and a small FIFO of beats; sel_tready is a flop that counts the
-// beat in the pin register as taken
+// Selection pin registers and input FIFO; sel_tready is a flop
+
 module selection_fifo (
   input  logic          clk,
   input  logic          reset,
@@ -25,7 +25,7 @@ module selection_fifo (
   input  logic          pop
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
   localparam int WIDTH = 134;
 
   logic          ready;
@@ -35,7 +35,7 @@ module selection_fifo (
   logic [3:0]    pin_lanes;
   logic          pin_last;
   logic          pin_user;
-  logic [2:0]    count;
+  logic [1:0]    count;
   logic [2:0]    held_next;
 
   assign sel_tready = ready & ~in_reset;
@@ -74,7 +74,7 @@ module selection_fifo (
   );
 
   // ready for the next cycle while the FIFO and the pin register together have a free place
-  assign held_next = count + 3'(pin_valid) + 3'(accept) - 3'(pop);
+  assign held_next = 3'(count) + 3'(pin_valid) + 3'(accept) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
