@@ -25,14 +25,14 @@ records in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) | placed WNS: slice +219 ps; top +102.8 ps with `scan_en` low, -47.4 ps with it free (estimates) | runs/runs.rst |
-| Sustained throughput | >= 3.0 leaf values a cycle | 3.871 (`bench_leaf_per_cycle`) | bench, workload |
+| Sustained throughput | >= 3.0 leaf values a cycle | 3.813 at `229c3d7` (3.871 at `226d825`) | bench, workload |
 | Peak throughput | 1.0 value beat a cycle | 1.0 (`bench_peak_beats_per_cycle`) | bench, peak |
 | Bench | every run passes | 10 of 11 runs pass; resets fails | bench |
 | Setup and hold, SS with OCV; hold at FF | slack >= 0 | not yet measured after routing | |
 | SLVT share | <= 25% of instances per level | slice 0% at synthesis (SLVT kept out of synthesis) | vt report |
 | Banned cells | 0 | 0 in the synthesized slice | vt report |
 | Static IR drop | <= 3% per rail (top 2.0%, slice 1.0%) | not yet measured | |
-| Size | ~104,000 cells, 17 SRAMs | slice 5,600 synthesized (6,700 placed), top 58,965 synthesized (57,000 placed); 17 SRAMs | synthesis |
+| Size | ~104,000 cells, 17 SRAMs | slice 5,600 synthesized (6,700 placed), top 58,965 synthesized at `226d825` (57,000 placed), about 47,900 at `229c3d7` by unit synthesis; 17 SRAMs | synthesis |
 | Top outline | notch 0.35 W x 0.40 H | 326.16 x 189.00 um, 61,644 um2 bounding box, 51,906 um2 core less notch | floorplan |
 
 ## What is closed and what is open
@@ -46,7 +46,9 @@ Open:
 
 - The bench's resets run fails on the RTL (watchdog after a core reset mid-packet). It is listed in
   `tb/pending`. Mutants and coverage are not run yet, because the bench does not pass whole.
-- The top's synthesized size (about 59,000 cells) is above the planned 32,000 of its limits file.
+- The top's synthesized size is near the size check's ceiling (1.5 x 32,000): about 47,900 cells at `229c3d7`
+  by unit synthesis, not yet counted by the flow or the size check. The top placement figures are from the
+  larger RTL of `226d825`.
 - The slice's detailed routing (run 5) had reached 4 violations and had not finished at this commit;
   GDS, views from the routed slice, the top's clock tree and routing, and the whole sign-off run at both levels are not done.
 - Flat timing across the hierarchy, the four-state reset simulation, the scan-shift simulation of the
