@@ -32,7 +32,7 @@ records in `runs/`.
 | SLVT share | <= 25% of instances per level | slice 0% at synthesis (SLVT kept out of synthesis) | vt report |
 | Banned cells | 0 | 0 in the synthesized slice | vt report |
 | Static IR drop | <= 3% per rail (top 2.0%, slice 1.0%) | not yet measured | |
-| Size | ~104,000 cells, 17 SRAMs | slice 5,600 synthesized (6,700 placed), top 58,965 synthesized at `226d825` (57,000 placed), about 47,900 at `229c3d7` by unit synthesis; 17 SRAMs | synthesis |
+| Size | ~104,000 cells, 17 SRAMs | slice 5,600 synthesized (6,700 placed), top 58,965 synthesized at `226d825` (57,000 placed), 51,664 in the flow's synthesis at `229c3d7` (buffers and ties included); 17 SRAMs | synthesis |
 | Top outline | notch 0.35 W x 0.40 H | 326.16 x 189.00 um, 61,644 um2 bounding box, 51,906 um2 core less notch | floorplan |
 
 ## What is closed and what is open
@@ -46,8 +46,8 @@ Open:
 
 - The bench's resets run fails on the RTL (watchdog after a core reset mid-packet). It is listed in
   `tb/pending`. Mutants and coverage are not run yet, because the bench does not pass whole.
-- The top's synthesized size is near the size check's ceiling (1.5 x 32,000): about 47,900 cells at `229c3d7`
-  by unit synthesis, not yet counted by the flow or the size check. The top placement figures are from the
+- The top's synthesized size is near the size check's ceiling (1.5 x 32,000): 51,664 cells (buffers and ties included) at `229c3d7`
+  in the flow's synthesis, not yet judged by the size check, which leaves buffers and ties out. The top placement figures are from the
   larger RTL of `226d825`.
 - The slice's detailed routing (run 5) had reached 4 violations and had not finished at this commit;
   GDS, views from the routed slice, the top's clock tree and routing, and the whole sign-off run at both levels are not done.
