@@ -50,6 +50,12 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Not in the slice's layout: the top-level bench that tests the slice also builds the reorder
+# buffer, whose macro model has to be named here.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

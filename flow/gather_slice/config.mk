@@ -74,15 +74,22 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/setup.tcl
 export CLOCK_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_pre.tcl
 # Three sizes of the approved clock buffers keep the tree builder's characterization short. Clock gates
-# drive their registers directly, so the levels are balanced across them.
+# drive their registers directly, so the levels are balanced across them. The builder's dummy loads
+# are small inverters on clock nets, which the approved list bars, so they are turned off.
 SLICE_CLOCK_BUFFERS = $(filter BUFx4_% BUFx8_% BUFx12f_%,$(CTS_BUF_LIST))
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(SLICE_CLOCK_BUFFERS)}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -dont_use_dummy_load \
+                  -buf_list {$(SLICE_CLOCK_BUFFERS)}
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 4
+# Sign-off read a bank write pin 5 ps worse than the flow's hold estimate, so hold is repaired to 8 ps.
+export HOLD_SLACK_MARGIN = 8
 
 # Routing
+# The scan enable tree came out 1 ps over the slow corner's slew limit at sign-off, so the repairs
+# keep 10% clear of the limits.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
