@@ -395,11 +395,17 @@ listed read zero. Every read-write register resets to zero on the control reset.
 
 The core captures ``LEVELS`` and every base and count when a job starts, so writes during a job take
 effect from the next job. ``ENABLE`` at 0 keeps waiting jobs from starting, and a running job
-completes. ``BUSY`` is 1 from the start of a job until its last beats have left on both streams.
+completes.
+
+``BUSY`` is 1 while a job is under way. It rises two ``clk`` cycles after the first selection beat of
+a job is accepted on an idle engine, later if the job has to wait for a chunk or for ``ENABLE``, and
+it falls two ``clk`` cycles after the last beat of the last job under way has been accepted on both
+streams. A job that waits for a chunk or for ``ENABLE`` does not set ``BUSY``.
 
 The error bits and the counters are kept in the ``clk`` domain and are cleared only by the core reset
-and by ``CLEAR``. A write to ``CLEAR`` acts for one ``ctl_clk`` cycle. An error or a counted beat in
-the same cycle as the clear is kept, so no event is lost. Counters wrap at 32 bits.
+and by ``CLEAR``. A counter includes an accepted beat or job from one ``clk`` cycle after its
+handshake. A write to ``CLEAR`` acts for one ``ctl_clk`` cycle. An error or a counted beat that the
+counter takes in the same cycle as the clear is kept, so no event is lost. Counters wrap at 32 bits.
 
 Resets
 ------

@@ -14,18 +14,38 @@ describes how the engine does it, and derives the sizes and margins of the imple
 Operation
 ---------
 
-A job arrives on the selection stream as four row indexes a beat. The beats enter a small input FIFO,
-and the level sequencer starts the job once the chunk is loaded and ``ENABLE`` is set, capturing the
-configuration registers. It cuts the job into batches of up to 256 rows and runs each batch level by
-level.
+A job arrives on the selection stream as four row indexes a beat. The beats enter an input FIFO of
+two beats, and the level sequencer starts the job once the chunk is loaded and ``ENABLE`` is set,
+capturing the configuration registers. It cuts the job into batches of up to 256 rows and runs each
+batch level by level.
 
 At level 0 the offset builder reads ``off_0[r]`` and ``off_0[r+1]`` for each row through the offset
-lane, clamps them, sends the row's end offset to the output packer and writes the child range into a
-level queue. Each further level reads the ranges of the previous level from one queue and reads the
-offsets of each range in conflict-free groups of up to four, one offset per slice. The lengths are
-prefix-summed into output offsets against a running base that each level keeps across the batches of
-a job, and the child ranges go into the other queue. The two queues are single-port 256x64 macros used
-ping-pong, so each queue sees one access a cycle.
+lane and clamps them. It writes the row's child range into level queue 0 together with the row's
+output offset and validity bit, because the level 0 packet can only start once ``off_tdest[2]`` is
+known, that is, once the sequencer has seen whether the batch ends the job. When the batch's rows
+have all been read, the builder reads queue 0 back, one entry a cycle, and sends the level 0 packet
+to the output packer. With a single level the same read-back also hands the leaf ranges to the range
+FIFO. Level 1 starts after the read-back.
+
+Each further level reads the ranges of the previous level from one queue and reads the offsets of
+each range in conflict-free groups of up to four, one offset per slice. The lengths are prefix-summed
+into output offsets against a running base that each level keeps across the batches of a job, and
+the output offsets go to the packer as they are made. The child ranges go into the other queue. The
+two queues are single-port 256x64 macros used ping-pong, so each queue sees one access a cycle.
+
+.. list-table:: Level queue entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 12:0
+     - child range start
+   * - 25:13
+     - child range end
+   * - 57:26
+     - output offset, used at level 0 only
+   * - 58
+     - validity bit, used at level 0 only
 
 The last offset level does not write a queue. Its child ranges go through a small range FIFO straight
 to the range expander, which turns them into leaf requests, four consecutive leaves a cycle, so the
@@ -94,8 +114,10 @@ at most one offset per slice per cycle, so the answers return in order and align
 builder needs no reorder storage. The value lane carries up to four requests a cycle into the slice's
 request queue, and the slice's arbiter grants the value bank one request every cycle while one is
 waiting. Each value request carries its reorder row tag (6 bits) and its lane in the row (2 bits), so
-the slice may serve its queue in any order. The request crossbar keeps a credit count per slice,
-starting at ``REQUEST_QUEUE_DEPTH``, and the expander stops issuing to a slice without credit.
+the slice may serve its queue in any order. The request crossbar counts the free queue entries of
+each slice, starting at ``REQUEST_QUEUE_DEPTH`` (48). The expander's decision and its register can
+hold eight requests that the count does not show yet, so the expander issues value requests only
+while every slice has at least 8 credits.
 
 The offset lane has priority on the validity bank. Each lane keeps the last validity word that it read
 (32 bits, that is 32 consecutive local elements), so the lanes meet on the validity bank about once
@@ -125,6 +147,35 @@ within the sheet's seven:
 The arbiter-to-macro path is the slice's longest path, with the hold buffers that the macro pins need,
 and has its own budget (see `Timing budgets`_).
 
+Reorder rows
+------------
+
+Each value request carries the tag of its output row, which is also the row's address in the 64-row
+reorder macros. While a row is open it lives in combiner slot ``tag mod C``, where ``C`` is
+``COMBINER_ROWS`` (8). The combiner writes a row to the macros once the expander has closed it and
+every lane that was requested has answered, oldest first, and the slot is then free again. The
+expander opens a new row only while the row's slot is free and fewer than 62 of the 64 macro rows are
+in use. The limit is 62 and not 64 because two opens can be on their way past the count, the one in
+the expander's register and the one being decided. For example, tag 13 opens in slot 5 only after tag
+5 has been written, and after tag 63 the tags wrap, so tag 0 opens again only after row 0 has been
+read. The rows are read in tag order while the output packer's row FIFO has room.
+
+``C`` sets how far the slices may drift apart before the expander stalls. The workload run
+(``+test=workload`` in ``signoff run signoff/gather_engine.toml --only lock,design,bench``) gives
+3.766 leaves a cycle with ``C`` = 8, against 3.813 with 16 at commit ``229c3d7``. The combiner then
+synthesizes to 8,178 cells in the flow's synthesis (``make synth-gather_engine``), against 16,361
+with 16 in the first synthesis, so ``C`` is 8.
+
+Chunk release
+-------------
+
+The job end marker in the range FIFO carries a release flag when the job is the last on its chunk
+(``sel_tuser`` on its last beat). When the expander takes that marker, every leaf request of the job
+has been issued, and every offset read is over because the leaf pass comes last. The sequencer
+releases the chunk once, in addition, no value read is outstanding, and the fill router then returns
+the chunk state to Empty. A job behind the released one does not start until the chunk state has
+left Loaded, so it cannot read a chunk that is about to be refilled.
+
 Throughput
 ----------
 
@@ -133,10 +184,13 @@ top-level row selected with probability one half. A selected row then needs 2 + 
 offset reads and 91.1 leaf reads. Through one shared four-element path that would be 120 reads a row,
 at most 3.03 leaves a cycle with no conflict at all, so the offset lane is separate and the last offset
 level is fused with the leaf pass. The leaf reads then bound the pass at 91.1 / 4 = 22.8 cycles a row.
-Level 0 adds one queue write a row and level 1 about 1.75 conflict-free groups, which gives
-91.1 / 25.6 = 3.57 leaves a cycle before conflicts. A job also pays about 47 cycles of level hand-overs
-and drain. A full chunk holds 4,096 values, about 44 top-level rows of this column, so a job of about 22
-rows gives about 3.3 leaves a cycle. The target is 3.0.
+Level 0 adds one queue write and one read-back a row and level 1 about 1.75 conflict-free groups,
+which gives 91.1 / 26.6 = 3.43 leaves a cycle before conflicts. A job also pays about 47 cycles of
+level hand-overs and drain. A full chunk holds 4,096 values, about 44 top-level rows of this column,
+so a job of about 22 rows would give about 3.2 leaves a cycle if its passes ran one after the other.
+They do not, because the offset side starts the next job's level 0 and level 1 while the value side
+is still issuing the previous job's leaves. The workload run (12 jobs, 25,761 leaves in 6,840 cycles)
+measures 3.766 leaves a cycle. The target is 3.0.
 
 Memories
 --------
@@ -203,6 +257,11 @@ each other, because a difference in insertion delay is skew on every transfer be
 bits and counters stay in the ``clk`` domain and ``control_registers`` reads them directly, and
 configuration and the clear command reach ``clk`` logic as levels. No toggle crosses between the
 clocks.
+
+The output packer registers every accepted beat before the sequencer counts it, which keeps the
+counters off the port timing, so a counter shows a beat one ``clk`` cycle after its handshake.
+``BUSY`` is a register set from the sequencer's state and from two job counts, the jobs started less
+the jobs whose last beat has left on each stream.
 
 Each reset goes through a two-stage ``reset_synchronizer`` on its own clock. The core's synchronized
 reset then passes two pipeline flip-flops, ``reset_stage[0]`` and ``reset_stage[1]``. Top logic uses
@@ -291,32 +350,49 @@ then set to 48, the top of the accepted range of 16 to 48 and the nearest to the
 slice synthesizes to 5,600 cells with 2,133 flip-flops, about 6,700 as placed with taps. The top's own
 logic came out larger than planned, at about 59,000 cells in the first synthesis, most of it in flip-flop
 storage: the reorder combiner (16 open rows of four lanes), the output packer's beat FIFO and the input
-FIFO. The planned sizes are corrected to these counts, and the floorplan is sized from them. No logic
-was added to reach a size, and no function was cut.
+FIFO. With the combiner at 8 rows and the smaller FIFOs of the current RTL the top synthesizes to
+43,552 cells, under the size limit of 1.5 x 32,000. The planned sizes are corrected to these counts,
+and the floorplan is sized from them. No logic was added to reach a size, and no function was cut.
 
-.. list-table:: First synthesis of the top (cells, including buffers)
+.. list-table:: Synthesis of the top (cells, including buffers)
    :header-rows: 1
 
    * - Unit
-     - Cells
-   * - ``reorder_buffer`` (combiner 16,361)
-     - 16,940
-   * - ``output_packer`` (beat FIFO 11,925, row FIFO 2,859, two skid registers 2,458)
-     - 18,859
+     - First synthesis
+     - ``C`` = 8
+   * - ``reorder_buffer`` (combiner)
+     - 16,940 (16,361)
+     - 8,763 (8,178)
+   * - ``output_packer`` (beat FIFO)
+     - 18,859 (11,925)
+     - 12,959 (6,030)
    * - ``offset_builder``
      - 6,050
-   * - ``level_sequencer`` (input FIFO 3,380)
-     - 6,117
-   * - ``range_expander`` (range FIFO 2,193, record FIFO 1,965)
+     - 6,219
+   * - ``level_sequencer`` (input FIFO)
+     - 6,117 (3,380)
+     - 4,503 (1,764)
+   * - ``range_expander``
      - 6,858
+     - 6,894
    * - ``request_crossbar``
      - 1,302
+     - 1,315
    * - ``control_registers``
+     - 1,283
      - 1,283
    * - ``fill_router``
      - 907
+     - 907
    * - ``response_crossbar``
      - 630
+     - 630
+   * - top
+     - 58,965
+     - 43,552
+
+The second column is the flow's synthesis (``make synth-gather_engine``) of the RTL with ``C`` = 8,
+an input FIFO of two beats and an output beat FIFO of eight.
 
 Floorplan
 ---------

@@ -179,11 +179,6 @@ module gather_engine_tb;
     $display("[%0d] %s", cycle, what);
   endfunction
 
-  initial begin : watchdog
-    wait (cycle >= WATCHDOG_CYCLES);
-    fail($sformatf("watchdog: no verdict after %0d cycles", WATCHDOG_CYCLES));
-  end
-
   // Scoreboard
   offset_beat_t expected_offsets [$];
   int unsigned expected_offset_jobs [$];
@@ -305,6 +300,14 @@ module gather_engine_tb;
       READY_RANDOM: val_tready = ready_random.chance(val_ready_percent);
       default: val_tready = 1'b0;
     endcase
+  end
+
+  // Watchdog, with what was still outstanding
+  initial begin : watchdog
+    wait (cycle >= WATCHDOG_CYCLES);
+    fail($sformatf("watchdog: no verdict after %0d cycles; %0d selection and %0d fill beats to send, %0d offset and %0d value beats expected",
+                   WATCHDOG_CYCLES, selection_queue.size(), fill_queue.size(), expected_offsets.size(),
+                   expected_values.size()));
   end
 
   // Output monitors
@@ -1697,6 +1700,8 @@ module gather_engine_tb;
     chunk_image chunk_a = new();
     chunk_image chunk_b;
     chunk_image chunk_c = new();
+    chunk_image chunk_d;
+    int unsigned word;
     column_config first = new();
     column_config second = new();
     column_config wrapped = new();
@@ -1723,6 +1728,17 @@ module gather_engine_tb;
     $display("wrapped columns: %s | %s", wrapped.describe(), wrapped_second.describe());
     load_chunk(chunk_c, whole_plan(), 0);
     boundary_jobs(chunk_c, wrapped, wrapped_second, 1'b1);
+
+    step("A burst of one validity beat, inverting the word of the first level's validity base");
+    chunk_d = chunk_c.copy();
+    word = wrapped.valid_base[0] / 128;
+    for (int index = 0; index < 128; index++)
+      chunk_d.validity[128 * word + index] = !chunk_c.validity[128 * word + index];
+    fill_queue.push_back('{address: FILL_VALIDITY_FIRST + word, data: chunk_d.fill_beat(FILL_VALIDITY_FIRST + word),
+                           last: 1'b1, gap: 0});
+    wait_load_done("one validity beat");
+    expect_idle_status(1'b1, "one validity beat");
+    boundary_jobs(chunk_d, wrapped, wrapped_second, 1'b1);
     expect_idle_status(1'b0, "reload");
     expect_counters("reload");
   endtask
@@ -1801,8 +1817,11 @@ module gather_engine_tb;
   task automatic wait_selection_handshakes(int unsigned count);
     int unsigned target;
     target = selection_beats_accepted + count;
-    while (selection_beats_accepted < target)
+    while (selection_beats_accepted < target) begin
+      if (cycle >= WATCHDOG_CYCLES)
+        fail($sformatf("only %0d of %0d selection beats accepted", selection_beats_accepted + count - target, count));
       @(negedge clk);
+    end
   endtask
 
   // R4 core side: reset in each phase of each port, mid-traffic, after CLEAR, in clk-ctl transfers
@@ -1835,9 +1854,11 @@ module gather_engine_tb;
     rst_n = 1'b1;
     after_core_reset(chunk, column, "selection valid without ready");
 
+    // The chunk is empty here, so the input FIFO only takes its own few beats and then holds
+    // sel_tready low. One accepted beat of a 20-beat packet is enough to be mid-packet.
     step("Selection: valid and ready mid-packet");
     submit_job(chunk, column, random_rows(80, column.count[0], 0));
-    wait_selection_handshakes(5);
+    wait_selection_handshakes(1);
     assert_core_reset();
     submit_job(chunk, column, '{0});
     wait_cycles(5);
@@ -1880,7 +1901,9 @@ module gather_engine_tb;
     queue_load(chunk, column_plan(column));
     off_ready_mode = READY_HELD;
     val_ready_mode = READY_HELD;
-    submit_job(chunk, column, random_rows(60, column.count[0], 0));
+    // A short job, so that its offsets fit in the engine's buffers and the leaf pass starts while
+    // off_tready is held low.
+    submit_job(chunk, column, random_rows(4, column.count[0], 0));
     waited = 0;
     while (!(off_tvalid && val_tvalid) && waited < 3000) begin
       @(negedge clk);
