@@ -23,8 +23,9 @@ First review
        cycles ahead of slices 0 and 2, about 27 rows are open against a combiner of 8, and responses
        are lost.
      - high
-     - The expander opens a new reorder row only while fewer than ``COMBINER_ROWS`` rows are open and
-       a macro row is free, so every response finds its row and each row is written once.
+     - A row lives in combiner slot tag mod ``COMBINER_ROWS`` (8), and the expander opens it only while
+       that slot is free and fewer than 62 of the 64 macro rows are in use, so every response finds
+       its row and each row is written once.
      - ``+test=combiner``; ``+test=workload`` at the frozen combiner size
    * - R2
      - ``sel_tvalid`` and ``fill_valid`` rise together on an idle engine, both beats are taken, and each
