@@ -19,6 +19,12 @@ bench-ci:
 	signoff run signoff/gather_engine.toml --only $(CI_CHECKS) --out build/signoff/ci_engine -j $(NUM_CORES)
 	signoff run signoff/gather_slice.toml --only lock,design --out build/signoff/ci_slice -j $(NUM_CORES)
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: model bench-ci flow-ci early-ci
+ci: model bench-ci reset-xcheck flow-ci early-ci
+
+# Four-state reset check on the RTL, and its bad case, which must fail with exit 1
+.PHONY: reset-xcheck
+reset-xcheck:
+	scripts/reset_xcheck --out build/reset_xcheck
+	scripts/reset_xcheck --out build/reset_xcheck/case --replace tests/cases/reset_xcheck_unreset_valid.sv; test $$? -eq 1

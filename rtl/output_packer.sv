@@ -86,6 +86,7 @@ module output_packer (
   logic                    off_out_valid;
   logic [BEAT_WIDTH-1:0]   off_out;
   logic                    off_out_job_end;
+  logic                    off_out_last;
   logic [3:0]              off_out_mask;
 
   logic [4:0]              output_credit;
@@ -203,8 +204,10 @@ module output_packer (
     .out_data(off_out)
   );
 
-  assign {off_out_job_end, off_tdest, off_tlast, off_out_mask, off_tuser, off_tdata} = off_out;
+  // The port register's data has no reset, so tlast is masked by valid to keep it known after reset.
+  assign {off_out_job_end, off_tdest, off_out_last, off_out_mask, off_tuser, off_tdata} = off_out;
   assign off_tvalid = off_out_valid & ~in_reset;
+  assign off_tlast = off_out_valid & off_out_last;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -222,6 +225,7 @@ module output_packer (
   logic                   val_out_valid;
   logic [ROW_WIDTH-1:0]   val_out;
   logic [3:0]             val_out_mask;
+  logic                   val_out_last;
 
   stream_fifo #(
     .WIDTH(ROW_WIDTH),
@@ -263,8 +267,9 @@ module output_packer (
     .out_data(val_out)
   );
 
-  assign {val_tlast, val_out_mask, val_tuser, val_tdata} = val_out;
+  assign {val_out_last, val_out_mask, val_tuser, val_tdata} = val_out;
   assign val_tvalid = val_out_valid & ~in_reset;
+  assign val_tlast = val_out_valid & val_out_last;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin

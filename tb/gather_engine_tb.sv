@@ -1307,6 +1307,54 @@ module gather_engine_tb;
     wait_jobs_done("aligned ranges");
     expect_counters("strided");
     expect_idle_status(1'b0, "strided");
+    test_one_slice();
+  endtask
+
+  // Rows whose leaf index mod 4 lies in the given set of slices, with some rows repeated at once
+  function automatic row_list_t slice_rows(int unsigned count, int unsigned row_count, bit [3:0] slices);
+    row_list_t rows;
+    int unsigned row;
+    while (rows.size() < count) begin
+      row = random.below(row_count);
+      if (slices[row % 4]) begin
+        rows.push_back(row);
+        if (random.chance(20))
+          rows.push_back(row);
+      end
+    end
+    return rows;
+  endfunction
+
+  // Lists of one leaf, so that two ranges taken in one cycle can meet on one slice
+  task automatic test_one_slice();
+    chunk_image chunk = new();
+    column_config single = new();
+    column_shape shape = new(1);
+
+    step("Two leaves a cycle on one slice: lists of one, rows four apart, repeated rows");
+    column_builder::scramble(chunk, random);
+    for (int row = 0; row < 2040; row++)
+      shape.lengths[0].push_back(1);
+    column_builder::place(single, shape, 0, 0, 0, 4096);
+    column_builder::write(chunk, single, shape, random, 60);
+    program_column(single);
+    load_chunk(chunk, whole_plan());
+    for (int slice = 0; slice < 4; slice++)
+      submit_job(chunk, single, row_range(slice, 510, 4));
+    for (int slice = 0; slice < 4; slice++)
+      submit_job(chunk, single, slice_rows(400, 2040, 4'b0011 << slice | 4'b0011 >> (4 - slice)));
+    wait_jobs_done("one slice at a time");
+    off_ready_mode = READY_RANDOM;
+    val_ready_mode = READY_RANDOM;
+    off_ready_percent = 80;
+    val_ready_percent = 60;
+    for (int job = 0; job < 4; job++)
+      submit_job(chunk, single, slice_rows(300, 2040, random.between(1, 15)), job == 3);
+    wait_jobs_done("slices mixed, with back-pressure");
+    off_ready_mode = READY_ALWAYS;
+    val_ready_mode = READY_ALWAYS;
+    expect_counters("one slice");
+    expect_idle_status(1'b0, "one slice");
   endtask
 
   // Column of two levels for the ownership run
@@ -1499,6 +1547,31 @@ module gather_engine_tb;
     wait_jobs_done("batches on four levels");
     expect_idle_status(1'b0, "batches on four levels");
     expect_counters("batches");
+    test_long_lists();
+  endtask
+
+  // Lists longer than 1,024 elements at a level read from a level queue
+  task automatic test_long_lists();
+    chunk_image chunk = new();
+    column_config column = new();
+    column_shape shape = new(2);
+
+    step("Level-1 lists of 1,100 and 900 elements");
+    column_builder::scramble(chunk, random);
+    shape.lengths[0] = '{1100, 3, 900, 0};
+    for (int element = 0; element < 2003; element++)
+      shape.lengths[1].push_back(random.below(3));
+    column_builder::place(column, shape, 0, 0, 0);
+    column_builder::write(chunk, column, shape, random, 70);
+    $display("long lists column: %s", column.describe());
+    program_column(column);
+    load_chunk(chunk, whole_plan());
+    submit_job(chunk, column, '{0});
+    submit_job(chunk, column, '{2, 0, 1, 3});
+    submit_job(chunk, column, '{3, 2, 2, 0}, 1'b1, LANES_SPARSE);
+    wait_jobs_done("long lists");
+    expect_idle_status(1'b0, "long lists");
+    expect_counters("long lists");
   endtask
 
   // Column of three levels with malformed offsets; rows sorted by whether they clamp
@@ -1576,6 +1649,7 @@ module gather_engine_tb;
   task automatic test_status();
     chunk_image chunk = new();
     column_config column = new();
+    column_config smaller;
     row_list_t clamp_rows;
     row_list_t clean_rows;
     bit [31:0] data;
@@ -1660,6 +1734,24 @@ module gather_engine_tb;
     $display("clear while streaming: count %0d, bounds %0d to %0d", data, value_beats_seen - beats_after,
              value_beats_seen - beats_before);
     clear_counters();
+
+    step("Configuration written while a job runs, taken from the next job");
+    smaller = column.copy();
+    smaller.levels = 2;
+    smaller.count[0] = column.count[0] / 2;
+    smaller.count[1] = column.count[1] / 2;
+    smaller.leaf_count = column.leaf_count / 2;
+    off_ready_mode = READY_HELD;
+    submit_job(chunk, column, random_rows(700, column.count[0], 0));
+    wait_cycles(300);
+    expect_status(32'h4, 32'h4, "job held by off_tready");
+    program_column(smaller);
+    off_ready_mode = READY_ALWAYS;
+    wait_jobs_done("job across the configuration writes");
+    submit_job(chunk, smaller, random_rows(300, column.count[0], 0));
+    wait_jobs_done("job on the new configuration");
+    program_column(column);
+
     submit_job(chunk, column, clean_rows, 1'b1);
     wait_jobs_done("last job");
     expect_idle_status(1'b0, "status end");
