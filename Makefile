@@ -80,19 +80,36 @@ route-gather_slice: grt-gather_slice
 final-gather_slice: route-gather_slice
 	$(call orfs,gather_slice,finish)
 
+# ECO on the routed slice: a clock buffer for each bank and hold margin (flow/gather_slice/eco.tcl),
+# written as flow variant eco and finished by the flow's own report and GDS steps
+SLICE_ECO_RESULTS := build/gather_slice/results/asap7/gather_slice/eco
+
+.PHONY: eco-gather_slice
+eco-gather_slice: final-gather_slice
+	$(MAKE) --no-print-directory $(SLICE_ECO_RESULTS)/6_final.gds
+
+$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/gather_slice/eco.tcl flow/gather_slice/eco_extract.tcl
+	$(call orfs,gather_slice,run FLOW_VARIANT=eco RUN_SCRIPT=flow/gather_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_SOURCE=$(abspath $(SLICE_RESULTS)))
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_1_fill.sdc
+	$(call orfs,gather_slice,FLOW_VARIANT=eco do-6_report do-gds)
+
 # gather_slice views for the top: abstract LEF and a timing model per corner, each corner in a
-# session of its own. They come from the final database once there is one, else from the tree.
+# session of its own. They come from the ECO's final database once there is one, else from the flow's,
+# else from the tree.
 SLICE_VIEWS := build/gather_slice/views
-SLICE_VIEW_SOURCE ?= $(if $(wildcard $(SLICE_RESULTS)/6_final.odb),6_final,4_cts)
+SLICE_VIEW_VARIANT ?= $(if $(wildcard $(SLICE_ECO_RESULTS)/6_final.odb),eco,base)
+SLICE_VIEW_SOURCE ?= $(if $(wildcard build/gather_slice/results/asap7/gather_slice/$(SLICE_VIEW_VARIANT)/6_final.odb),6_final,4_cts)
 SLICE_VIEW_CORNERS := slow fast typical
 
 .PHONY: views-gather_slice
 views-gather_slice:
-	@test -f $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb || { echo "no $(SLICE_VIEW_SOURCE).odb: run make cts-gather_slice first"; exit 1; }
+	@test -f build/gather_slice/results/asap7/gather_slice/$(SLICE_VIEW_VARIANT)/$(SLICE_VIEW_SOURCE).odb || \
+	    { echo "no $(SLICE_VIEW_SOURCE).odb: run make cts-gather_slice first"; exit 1; }
 	mkdir -p $(SLICE_VIEWS)
 	sed '/^[[:space:]]*set_driving_cell/d' constraints/gather_slice_func.sdc > $(SLICE_VIEWS)/gather_slice_views.sdc
 	for corner in $(SLICE_VIEW_CORNERS); do \
-	    $(call orfs,gather_slice,run RUN_SCRIPT=flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    $(call orfs,gather_slice,run FLOW_VARIANT=$(SLICE_VIEW_VARIANT) RUN_SCRIPT=flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	        CORNERS=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(abspath $(SLICE_VIEWS)) \
 	        VIEW_SDC=$(abspath $(SLICE_VIEWS))/gather_slice_views.sdc VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0)) || exit 1; \
 	done
@@ -103,12 +120,13 @@ views-gather_slice:
 .PHONY: scan-gather_slice vt-final-gather_slice signoff-gather_slice
 
 scan-gather_slice:
-	scripts/scan_shift_sim --top gather_slice $(SLICE_RESULTS)/6_final.v
+	scripts/scan_shift_sim --top gather_slice $(SLICE_ECO_RESULTS)/6_final.v
 
 vt-final-gather_slice:
-	scripts/vt_report --top gather_slice $(SLICE_RESULTS)/6_final.v
+	scripts/vt_report --top gather_slice $(SLICE_ECO_RESULTS)/6_final.v
 
-signoff-gather_slice: final-gather_slice views-gather_slice
+signoff-gather_slice: eco-gather_slice
+	$(MAKE) --no-print-directory views-gather_slice
 	signoff run signoff/gather_slice.toml --out build/signoff/gather_slice -j $(NUM_CORES)
 	$(MAKE) --no-print-directory scan-gather_slice vt-final-gather_slice
 
@@ -118,6 +136,41 @@ $(SLICE_VIEWS)/gather_slice.lef:
 	$(MAKE) --no-print-directory views-gather_slice
 
 synth-gather_engine: | $(SLICE_VIEWS)/gather_slice.lef
+
+# gather_engine back end: clock tree, routing and GDS, one database a stage
+ENGINE_RESULTS := $(call results,gather_engine)
+
+.PHONY: cts-gather_engine grt-gather_engine route-gather_engine final-gather_engine
+
+cts-gather_engine: place-gather_engine
+	$(call orfs,gather_engine,cts)
+
+grt-gather_engine: cts-gather_engine
+	$(call orfs,gather_engine,grt)
+
+route-gather_engine: grt-gather_engine
+	$(call orfs,gather_engine,route)
+
+final-gather_engine: route-gather_engine
+	$(call orfs,gather_engine,finish)
+
+# gather_engine sign-off: the signoff command, then the Vt report of the routed netlist and flat timing
+# across both levels
+.PHONY: vt-final-gather_engine signoff-gather_engine flat-timing
+
+vt-final-gather_engine:
+	scripts/vt_report --top gather_engine $(ENGINE_RESULTS)/6_final.v
+
+signoff-gather_engine: final-gather_engine
+	signoff run signoff/gather_engine.toml --out build/signoff/gather_engine -j $(NUM_CORES)
+	$(MAKE) --no-print-directory vt-final-gather_engine flat-timing
+
+# Both levels' routed netlists and extracted parasitics, as their sign-off runs wrote them
+FLAT_TIMING_CORNERS := slow fast
+
+flat-timing:
+	scripts/flat_timing --top build/signoff/gather_engine --slice build/signoff/gather_slice \
+	    --sdc constraints/gather_engine_func.sdc --out build/signoff/flat_timing $(FLAT_TIMING_CORNERS)
 
 # Setup timing of a placed level with scan_en held low, as sign-off's functional mode times it
 .PHONY: $(addprefix timing-,$(LEVELS))
@@ -161,8 +214,11 @@ help:
 	@echo "make flow-ci               check-gather_slice"
 	@echo "make timing-LEVEL          setup timing of the placed level, scan_en low"
 	@echo "make early-ci              signoff --early on every placed level"
-	@echo "make cts-gather_slice      clock tree (also grt-, route-, final-gather_slice)"
+	@echo "make cts-gather_slice      clock tree (also grt-, route-, final-, eco-gather_slice)"
 	@echo "make views-gather_slice    LEF and slow, fast and typical Liberty of the slice"
 	@echo "make signoff-gather_slice  slice to GDS, views, signoff, scan shift and Vt report"
+	@echo "make cts-gather_engine     clock tree of the top (also grt-, route-, final-gather_engine)"
+	@echo "make signoff-gather_engine top signoff, Vt report and flat timing"
+	@echo "make flat-timing           flat timing of both levels from their signoff runs"
 
 include mk/checks.mk

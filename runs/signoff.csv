@@ -1,0 +1,19 @@
+name,figure,value
+gather_slice,bench_cycles,9186
+gather_slice,bench_deep_value_latency_cycles,72
+gather_slice,bench_leaf_per_cycle,3.766
+gather_slice,bench_offset_latency_cycles,25
+gather_slice,bench_peak_beats_per_cycle,1
+gather_slice,bench_value_latency_cycles,37
+gather_slice,cell_area_um2,1265.82
+gather_slice,core_area_um2,6270.57
+gather_slice,die_area_um2,6620.75
+gather_slice,excepted_endpoints,0
+gather_slice,exceptions,2
+gather_slice,hold_slack_ns,0.007714
+gather_slice,period_ns,1.111
+gather_slice,power_mw,23.5013
+gather_slice,setup_slack_ns,0.057721
+gather_slice,synth_cells,5594
+gather_slice,timed_endpoints,9312
+gather_slice,wire_length_um,70959.8
