@@ -478,3 +478,11 @@ The slice's input and output registers sit next to its pins, so half a period on
 top's channel registers about 500 ps of wire, enough for the 330 um from slice 3 to the west arm with
 one pipeline register on the way. The longest slice path is the request queue's head to the value
 bank's address pins, which must leave room for about five hold buffers at the macro pins.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b376603``, whose last change masked ``off_tlast`` and ``val_tlast`` by
+their valid after the four-state reset check found them unknown after reset. Both levels were taken
+to GDS from this RTL. A later RTL change needs a reason from a report, a review finding or a failing
+test, and is made as an ECO on the frozen design.
