@@ -87,3 +87,33 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 5,021, 903, 895, 40, 4 after iterations 0 to 4
      - 
      - slice_detailed_route_density
+   * - slice 6
+     - gather_slice
+     - global route
+     - +49.2
+     - 0
+     - +8.1
+     - 0
+     - 
+     - 
+     - slice_route_and_signoff
+   * - slice 6
+     - gather_slice
+     - GDS; sign-off FAIL (clock slew at TT)
+     - +56.3 (sign-off, SS)
+     - 0
+     - +0.6 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 1,260.2
+     - slice_route_and_signoff
+   * - slice 6 ECO
+     - gather_slice
+     - ECO on the routed slice; SIGNOFF PASS
+     - +57.7 (sign-off, SS)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 1,265.8
+     - slice_route_and_signoff
