@@ -151,8 +151,12 @@ grt-gather_engine: cts-gather_engine
 route-gather_engine: grt-gather_engine
 	$(call orfs,gather_engine,route)
 
+# The merge draws the standard cells twice, from the kit and again from the slice's GDS: the slice's
+# single copies are put back.
 final-gather_engine: route-gather_engine
 	$(call orfs,gather_engine,finish)
+	klayout -b -r flow/gather_engine/gds_dedupe.py -rd gds=$(ENGINE_RESULTS)/6_final.gds \
+	    -rd slice_gds=$(SLICE_ECO_RESULTS)/6_final.gds
 
 # gather_engine sign-off: the signoff command, then the Vt report of the routed netlist and flat timing
 # across both levels

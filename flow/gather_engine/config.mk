@@ -93,11 +93,35 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/setup.tcl
 
+# Clock tree
+# Only the approved clock buffers, in three sizes, as in the slice. The macros' clock pins are taken off
+# before the tree is built and hung on the register tree after it (clock_pre.tcl, clock.tcl).
+export CLOCK_WIRE_LAYER = M5
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_pre.tcl
+ENGINE_CLOCK_BUFFERS = $(filter BUFx4_% BUFx8_% BUFx12f_%,$(CTS_BUF_LIST))
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                  -buf_list {$(ENGINE_CLOCK_BUFFERS)}
+export CTS_SNAPSHOTS = 1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+# Sign-off read an SRAM write pin 9 ps worse than the flow's hold estimate at the fast corner.
+export HOLD_SLACK_MARGIN = 15
+
 # Routing
-# Signals up to M7. M8 and M9 carry only the supply.
+# Signals up to M7. M8 and M9 carry only the supply. At a margin of 10%, thirty request crossbar
+# nets to the slices came out up to 0.42 ns at sign-off, against the slow corner's 0.32 ns limit.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Reports
 # The platform gives M8 and M9 no resistance, which stops the power grid analysis (PSM-0021).
 export PRE_FINAL_REPORT_TCL = $(FLOW_LIB)/upper_layers.tcl
+
+# Finishing
+# The kit's fakeram and fakeregfile macros have an abstract only, so their cells stay empty in the GDS.
+# The slices' layout comes from their own run, after its ECO.
+SLICE_GDS = build/gather_slice/results/asap7/gather_slice/eco/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
