@@ -28,3 +28,8 @@ ci: model bench-ci reset-xcheck flow-ci early-ci
 reset-xcheck:
 	scripts/reset_xcheck --out build/reset_xcheck
 	scripts/reset_xcheck --out build/reset_xcheck/case --replace tests/cases/reset_xcheck_unreset_valid.sv; test $$? -eq 1
+
+# Every level to GDS, the sign-off command on each, and the project's own scripts
+.PHONY: signoff
+signoff: signoff-gather_slice
+	$(MAKE) --no-print-directory signoff-gather_engine reset-xcheck

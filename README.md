@@ -6,53 +6,63 @@ AXI4-Stream, walks up to four list levels, and sends the gathered list offsets a
 128-bit AXI4-Streams. It is built for ASAP7 at 900 MHz with a yield-approved cell list, as a hardened
 gather-slice partition placed four times plus a top level with five more SRAMs.
 
-![gather_engine floorplan](runs/gather_engine_floorplan.png)
+![gather_engine after routing](runs/gather_engine_final.png)
 
-The picture is the top's floorplan: the four slices in the southern band, the bus channel over them,
-the level queues and reorder buffer macros against the north edge of the west arm, and the notch for
-the decompressor in the northeast corner. The slice after global routing is in
-`runs/gather_slice_global_route.png`.
+The picture is the routed top: the four slices in the southern band, the bus channel over them, the
+level queues and reorder buffer macros against the north edge of the west arm, and the notch for the
+decompressor in the northeast corner. The routed slice is in `runs/gather_slice_final.png`.
 
-**Status: not signed off.** Both levels have been synthesized and placed, and the slice has been taken
-through the clock tree and global routing. Neither level has reached GDS or a whole sign-off run yet.
+**Status: not signed off.** `gather_slice` gives SIGNOFF PASS on its routed database after a scripted
+ECO. `gather_engine` has reached GDS and a whole sign-off run, which fails on the items listed in
+`signoff/pending` and `tb/pending`. Setup and hold are met at both levels, in both modes and at every
+corner. The RTL is frozen at commit `b376603`.
 
 ## Targets and results
 
-Figures from commit `226d825` unless a row says otherwise. Bench figures are from
-`signoff run signoff/gather_engine.toml --only lock,design,bench` on the RTL, flow figures from the run
-records in `runs/`.
+Bench figures are from `signoff run signoff/gather_engine.toml --only lock,design,bench,mutants,coverage`
+on commit `b376603`. Slice figures are from its whole sign-off run on commit `7ad189a`, top figures from
+the top's whole sign-off run on the flow of commit `b45256c` (run 6 in `runs/top_route_and_signoff.rst`).
+SRAM timing and power rest on the kit's typical-only fakeram views, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | placed WNS: slice +219 ps; top +102.8 ps with `scan_en` low, -47.4 ps with it free (estimates) | runs/runs.rst |
-| Sustained throughput | >= 3.0 leaf values a cycle | 3.813 at `229c3d7` (3.871 at `226d825`) | bench, workload |
+| Core clock | 900 MHz (1.111 ns) | slice setup +57.7 ps at SS; top +59.5 ps at SS; flat across both levels +47.8 ps | sign-off, flat timing |
+| Hold | slack >= 0 at every corner | slice +7.7 ps at FF; top +5.6 ps at FF; flat +5.6 ps at FF, +19.1 ps at SS | sign-off, flat timing |
+| Sustained throughput | >= 3.0 leaf values a cycle | 3.766 (`bench_leaf_per_cycle`, combiner of 8 rows) | bench, workload |
 | Peak throughput | 1.0 value beat a cycle | 1.0 (`bench_peak_beats_per_cycle`) | bench, peak |
-| Bench | every run passes | 10 of 11 runs pass; resets fails | bench |
-| Setup and hold, SS with OCV; hold at FF | slack >= 0 | not yet measured after routing | |
-| SLVT share | <= 25% of instances per level | slice 0% at synthesis (SLVT kept out of synthesis) | vt report |
-| Banned cells | 0 | 0 in the synthesized slice | vt report |
-| Static IR drop | <= 3% per rail (top 2.0%, slice 1.0%) | not yet measured | |
-| Size | ~104,000 cells, 17 SRAMs | slice 5,600 synthesized (6,700 placed), top 58,965 synthesized at `226d825` (57,000 placed), 51,664 in the flow's synthesis at `229c3d7` (buffers and ties included); 17 SRAMs | synthesis |
-| Top outline | notch 0.35 W x 0.40 H | 326.16 x 189.00 um, 61,644 um2 bounding box, 51,906 um2 core less notch | floorplan |
+| Bench | every run passes | 11 of 11 on the RTL; the top's gate-level runs fail from two random starts | bench, gatesim |
+| Mutants | 26 of 30, 14 of 20 in control logic | 24 of 30 (open), 19 of 20 | mutants |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | coverage |
+| SLVT share | <= 25% of instances per level | slice 0%, top 2 cells (0.0%) | vt report, final netlists |
+| Banned cells | 0 | 0 at both levels | vt report, final netlists |
+| Static IR drop | top 2.0%, slice 1.0% | slice 0.35%; top 3.53% VDD, 4.33% VSS (open) | sign-off |
+| Size | ~104,000 cells, 17 SRAMs | slice 5,594 synthesized, 6,884 placed; top 43,586 synthesized, 45,410 placed; 60,380 in all levels; 17 SRAMs | sign-off |
+| Top outline | notch 0.35 W x 0.40 H | 326.16 x 189.00 um, 61,644 um2 bounding box | floorplan |
+| Routing | slice to M6, top to M7 | 0 overflow, 0 router violations at both levels; slice 0 DRC; top 8 M6.AUX.3 markers | sign-off |
 
 ## What is closed and what is open
 
-Closed: the interface and specification documents, the reference model (its self-test passes), the
-bench's workload and peak figures on the RTL, the cell list and Vt report, constraints for both levels
-and modes, the slice flow through global placement in CI, the early sign-off of the top's constraints
-(PARTIAL, all judged checks pass).
+Closed:
 
-Open:
+- `gather_slice`: SIGNOFF PASS (27 checks passed) on the ECO database, with the scan shift simulation
+  of both chains and the Vt report passing on its routed netlist.
+- The bench on the RTL (11 runs), coverage, the four-state reset check (`make reset-xcheck`), the
+  reference model's self-test, the cell list and Vt report, constraints for both levels and modes.
+- The top to GDS with timing met in both modes at every corner, and flat timing across both levels.
 
-- The bench's resets run fails on the RTL (watchdog after a core reset mid-packet). It is listed in
-  `tb/pending`. Mutants and coverage are not run yet, because the bench does not pass whole.
-- The top's synthesized size is near the size check's ceiling (1.5 x 32,000): 51,664 cells (buffers and ties included) at `229c3d7`
-  in the flow's synthesis, not yet judged by the size check, which leaves buffers and ties out. The top placement figures are from the
-  larger RTL of `226d825`.
-- The slice's detailed routing (run 5) had reached 4 violations and had not finished at this commit;
-  GDS, views from the routed slice, the top's clock tree and routing, and the whole sign-off run at both levels are not done.
-- Flat timing across the hierarchy, the four-state reset simulation, the scan-shift simulation of the
-  routed netlists.
+Open (each in `signoff/pending` or `tb/pending` with its figure and cause):
+
+- Mutants: 24 of 30 in the whole draw against 26. The six survivors change no data, order or
+  handshake at the ports, and no test written from the interface has caught them yet.
+- Top IR drop at the reorder buffer macros (3.53% and 4.33% against 2%), slew on 8 pins at SS, 8
+  M6.AUX.3 markers at the south edge of `u_slice_0`.
+- Top gate-level simulation: an assertion in the slice's request queue fires from two random start
+  states before the first reset reaches the slice. The rtl and equiv checks report mismatches in
+  `reorder.combiner.slot_data` and on the slices' rewired `scan_in` pins; the equiv row is marked as
+  a limit of the sign-off command (`tool:`), since `[[inserted]]` names only top-level ports.
+- The top's structure allowances and its GDS fix (the merge drew standard cells twice) passed in
+  separate runs and have not been through a whole run; the top's scan shift simulation has not been
+  run.
 
 ## Layout of the repository
 
@@ -63,7 +73,7 @@ Open:
 | `tb/` | reference model, its self-test and the top-level bench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level, and shared procedures in `flow/lib` |
-| `scripts/` | cell list, Vt report, floorplan check, scan-shift simulation, layout picture |
+| `scripts/` | cell list, Vt report, floorplan check, scan-shift simulation, four-state reset check, flat timing, layout picture |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
@@ -72,7 +82,7 @@ Open:
 
 The project needs the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed
 off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and GNU make.
+`read_slang`, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, jq and GNU make.
 
 ## Test
 
@@ -80,6 +90,8 @@ off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
 bash .ci/run
 ```
 
-runs `make ci`: the reference model's self-test, `signoff run --only lock,design,bench` on the top and
-`--only lock,design` on the slice, the slice flow through global placement with its flow checks, and
-`signoff run --early` on both levels.
+runs `make ci`: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage`
+on the top and `--only lock,design` on the slice, the four-state reset check, the slice flow through
+global placement with its flow checks, and `signoff run --early` on both levels. `make signoff` rebuilds both
+levels to GDS (the slice first) and runs the sign-off command and the project's own scripts (scan
+shift, Vt report, flat timing, four-state reset check). It takes hours and is not part of CI.
