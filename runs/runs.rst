@@ -117,3 +117,23 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 0 router, 0 DRC
      - 1,265.8
      - slice_route_and_signoff
+   * - top 4
+     - gather_engine
+     - detailed route, trial sign-off
+     - +14.2 (global route)
+     - 
+     - +8.0 (global route)
+     - 0
+     - 0 router
+     - 
+     - top_route_and_signoff
+   * - top 6
+     - gather_engine
+     - GDS; whole sign-off run FAIL
+     - +59.5 (sign-off, SS)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 router, 8 M6.AUX.3
+     - 6,122.0
+     - top_route_and_signoff
