@@ -2,7 +2,7 @@ Top: clock tree, routing and sign-off
 =====================================
 
 These runs took ``gather_engine`` from synthesis to GDS with the four slices as hard macros. Runs 3 to
-5 developed the clock tree and routing stages, and run 6 is the database that was signed off. Run 6
+5 developed the clock tree and routing stages, and run 6 is the database that the whole sign-off run judged. Run 6
 read the slice views of its ECO variant (written from ``eco/6_final``), whose clock pin has an
 insertion delay of 162.4 ps at the slow corner and 101.4 ps at the fast one (the midpoint of the
 Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path``). Figures from the flow are estimates
