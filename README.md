@@ -14,7 +14,7 @@ decompressor in the northeast corner. The routed slice is in `runs/gather_slice_
 
 **Status: not signed off.** `gather_slice` gives SIGNOFF PASS on its routed database after a scripted
 ECO. `gather_engine` has reached GDS and a whole sign-off run, which fails on the items listed in
-`signoff/pending` and `tb/pending`. Setup and hold are met at both levels, in both modes and at every
+`signoff/pending`. Setup and hold are met at both levels, in both modes and at every
 corner. The RTL is frozen at commit `b376603`.
 
 ## Targets and results
@@ -50,7 +50,7 @@ Closed:
   reference model's self-test, the cell list and Vt report, constraints for both levels and modes.
 - The top to GDS with timing met in both modes at every corner, and flat timing across both levels.
 
-Open (each in `signoff/pending` or `tb/pending` with its figure and cause):
+Open (each in `signoff/pending` with its figure and cause):
 
 - Mutants: 24 of 30 in the whole draw against 26. The six survivors change no data, order or
   handshake at the ports, and no test written from the interface has caught them yet.
