@@ -210,3 +210,8 @@ The whole run of run 6 failed these, each with a row in ``signoff/pending``:
 Structure (four constant AXI4-Lite response bits and 37 unread inputs) passed once they were listed
 under ``[[allow]]``, and LVS passed after the GDS fix. Neither fix has been through a whole run, and DRC
 was not rerun on the fixed GDS. No ECO was run for the slew and IR misses.
+
+A second whole run on the same database, with the GDS merge fix and the structure allowances, passed
+drc (0 markers; the M6.AUX.3 markers were in the doubly drawn cells), lvs and structure. It failed
+mutants, gatesim, equiv, rtl, ir (3.53% VDD, 4.33% VSS) and electrical (7 pins), as listed in
+``signoff/pending``; slack, clocks and levels passed again.
