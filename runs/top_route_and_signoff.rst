@@ -212,6 +212,6 @@ under ``[[allow]]``, and LVS passed after the GDS fix. Neither fix has been thro
 was not rerun on the fixed GDS. No ECO was run for the slew and IR misses.
 
 A second whole run on the same database, with the GDS merge fix and the structure allowances, passed
-drc (0 markers; the M6.AUX.3 markers were in the doubly drawn cells), lvs and structure. It failed
+drc (0 markers), lvs and structure. It failed
 mutants, gatesim, equiv, rtl, ir (3.53% VDD, 4.33% VSS) and electrical (7 pins), as listed in
 ``signoff/pending``; slack, clocks and levels passed again.
