@@ -70,59 +70,89 @@ names = ["sel_tkeep[1]", "sel_tkeep[2]", "sel_tkeep[3]", "sel_tkeep[5]", "sel_tk
 reason = "a lane is qualified by sel_tkeep[4j] alone, since each group of four bits must be all ones or all zeros (interface, selection input)"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after placement"
+reason = "scan chains are stitched by the flow after placement, which moves each slice's scan_in pins from the scan_in ports to the ends of the top's chain segments; a slice reads them only with scan_en high (its own equivalence is proved with scan_en = 0), so they are held in the functional comparison"
 
 # Supply feed points for the IR drop analysis
-# The chip's bumps stand in rows 50 um apart (y = 25, 75, 125 and 175 um), VDD at x = 25 + 50i um and
-# VSS between them at x = 50 + 50i um, none over the notch. Each 16 um bump lands on the one M9 strap
-# of its rail that it covers, fed at the bump's centre and 6 um either side along the strap.
+# Each of the chip's 16 um bumps feeds the M9 straps of its rail under it (scripts/bump_sources).
+# begin bump sources (written by scripts/bump_sources)
 [power]
 sources.VDD = [
-    ["M9", 25.88, 19.0], ["M9", 25.88, 25.0], ["M9", 25.88, 31.0],
-    ["M9", 77.72, 19.0], ["M9", 77.72, 25.0], ["M9", 77.72, 31.0],
-    ["M9", 129.56, 19.0], ["M9", 129.56, 25.0], ["M9", 129.56, 31.0],
-    ["M9", 181.40, 19.0], ["M9", 181.40, 25.0], ["M9", 181.40, 31.0],
-    ["M9", 233.24, 19.0], ["M9", 233.24, 25.0], ["M9", 233.24, 31.0],
-    ["M9", 267.80, 19.0], ["M9", 267.80, 25.0], ["M9", 267.80, 31.0],
-    ["M9", 319.64, 19.0], ["M9", 319.64, 25.0], ["M9", 319.64, 31.0],
-    ["M9", 25.88, 69.0], ["M9", 25.88, 75.0], ["M9", 25.88, 81.0],
-    ["M9", 77.72, 69.0], ["M9", 77.72, 75.0], ["M9", 77.72, 81.0],
-    ["M9", 129.56, 69.0], ["M9", 129.56, 75.0], ["M9", 129.56, 81.0],
-    ["M9", 181.40, 69.0], ["M9", 181.40, 75.0], ["M9", 181.40, 81.0],
-    ["M9", 233.24, 69.0], ["M9", 233.24, 75.0], ["M9", 233.24, 81.0],
-    ["M9", 267.80, 69.0], ["M9", 267.80, 75.0], ["M9", 267.80, 81.0],
-    ["M9", 319.64, 69.0], ["M9", 319.64, 75.0], ["M9", 319.64, 81.0],
-    ["M9", 25.88, 119.0], ["M9", 25.88, 125.0], ["M9", 25.88, 131.0],
-    ["M9", 77.72, 119.0], ["M9", 77.72, 125.0], ["M9", 77.72, 131.0],
-    ["M9", 129.56, 119.0], ["M9", 129.56, 125.0], ["M9", 129.56, 131.0],
-    ["M9", 181.40, 119.0], ["M9", 181.40, 125.0], ["M9", 181.40, 131.0],
-    ["M9", 25.88, 169.0], ["M9", 25.88, 175.0], ["M9", 25.88, 181.0],
-    ["M9", 77.72, 169.0], ["M9", 77.72, 175.0], ["M9", 77.72, 181.0],
-    ["M9", 129.56, 169.0], ["M9", 129.56, 175.0], ["M9", 129.56, 181.0],
-    ["M9", 181.40, 169.0], ["M9", 181.40, 175.0], ["M9", 181.40, 181.0],
+    ["M9", 23.68, 19.0], ["M9", 23.68, 25.0], ["M9", 23.68, 31.0], ["M9", 29.68, 19.0],
+    ["M9", 29.68, 25.0], ["M9", 29.68, 31.0], ["M9", 71.68, 19.0], ["M9", 71.68, 25.0],
+    ["M9", 71.68, 31.0], ["M9", 77.68, 19.0], ["M9", 77.68, 25.0], ["M9", 77.68, 31.0],
+    ["M9", 119.68, 19.0], ["M9", 119.68, 25.0], ["M9", 119.68, 31.0], ["M9", 125.68, 19.0],
+    ["M9", 125.68, 25.0], ["M9", 125.68, 31.0], ["M9", 131.68, 19.0], ["M9", 131.68, 25.0],
+    ["M9", 131.68, 31.0], ["M9", 173.68, 19.0], ["M9", 173.68, 25.0], ["M9", 173.68, 31.0],
+    ["M9", 179.68, 19.0], ["M9", 179.68, 25.0], ["M9", 179.68, 31.0], ["M9", 221.68, 19.0],
+    ["M9", 221.68, 25.0], ["M9", 221.68, 31.0], ["M9", 227.68, 19.0], ["M9", 227.68, 25.0],
+    ["M9", 227.68, 31.0], ["M9", 269.68, 19.0], ["M9", 269.68, 25.0], ["M9", 269.68, 31.0],
+    ["M9", 275.68, 19.0], ["M9", 275.68, 25.0], ["M9", 275.68, 31.0], ["M9", 281.68, 19.0],
+    ["M9", 281.68, 25.0], ["M9", 281.68, 31.0], ["M9", 323.68, 19.0], ["M9", 323.68, 25.0],
+    ["M9", 323.68, 31.0], ["M9", 23.68, 69.0], ["M9", 23.68, 75.0], ["M9", 23.68, 81.0],
+    ["M9", 29.68, 69.0], ["M9", 29.68, 75.0], ["M9", 29.68, 81.0], ["M9", 71.68, 69.0],
+    ["M9", 71.68, 75.0], ["M9", 71.68, 81.0], ["M9", 77.68, 69.0], ["M9", 77.68, 75.0],
+    ["M9", 77.68, 81.0], ["M9", 119.68, 69.0], ["M9", 119.68, 75.0], ["M9", 119.68, 81.0],
+    ["M9", 125.68, 69.0], ["M9", 125.68, 75.0], ["M9", 125.68, 81.0], ["M9", 131.68, 69.0],
+    ["M9", 131.68, 75.0], ["M9", 131.68, 81.0], ["M9", 173.68, 69.0], ["M9", 173.68, 75.0],
+    ["M9", 173.68, 81.0], ["M9", 179.68, 69.0], ["M9", 179.68, 75.0], ["M9", 179.68, 81.0],
+    ["M9", 221.68, 69.0], ["M9", 221.68, 75.0], ["M9", 221.68, 81.0], ["M9", 227.68, 69.0],
+    ["M9", 227.68, 75.0], ["M9", 227.68, 81.0], ["M9", 269.68, 69.0], ["M9", 269.68, 75.0],
+    ["M9", 269.68, 81.0], ["M9", 275.68, 69.0], ["M9", 275.68, 75.0], ["M9", 275.68, 81.0],
+    ["M9", 281.68, 69.0], ["M9", 281.68, 75.0], ["M9", 281.68, 81.0], ["M9", 323.68, 69.0],
+    ["M9", 323.68, 75.0], ["M9", 323.68, 81.0], ["M9", 23.68, 119.0], ["M9", 23.68, 125.0],
+    ["M9", 23.68, 131.0], ["M9", 29.68, 119.0], ["M9", 29.68, 125.0], ["M9", 29.68, 131.0],
+    ["M9", 71.68, 119.0], ["M9", 71.68, 125.0], ["M9", 71.68, 131.0], ["M9", 77.68, 119.0],
+    ["M9", 77.68, 125.0], ["M9", 77.68, 131.0], ["M9", 119.68, 119.0], ["M9", 119.68, 125.0],
+    ["M9", 119.68, 131.0], ["M9", 125.68, 119.0], ["M9", 125.68, 125.0], ["M9", 125.68, 131.0],
+    ["M9", 131.68, 119.0], ["M9", 131.68, 125.0], ["M9", 131.68, 131.0], ["M9", 173.68, 119.0],
+    ["M9", 173.68, 125.0], ["M9", 173.68, 131.0], ["M9", 179.68, 119.0], ["M9", 179.68, 125.0],
+    ["M9", 179.68, 131.0], ["M9", 23.68, 169.0], ["M9", 23.68, 175.0], ["M9", 23.68, 181.0],
+    ["M9", 29.68, 169.0], ["M9", 29.68, 175.0], ["M9", 29.68, 181.0], ["M9", 71.68, 169.0],
+    ["M9", 71.68, 175.0], ["M9", 71.68, 181.0], ["M9", 77.68, 169.0], ["M9", 77.68, 175.0],
+    ["M9", 77.68, 181.0], ["M9", 119.68, 169.0], ["M9", 119.68, 175.0], ["M9", 119.68, 181.0],
+    ["M9", 125.68, 169.0], ["M9", 125.68, 175.0], ["M9", 125.68, 181.0], ["M9", 131.68, 169.0],
+    ["M9", 131.68, 175.0], ["M9", 131.68, 181.0], ["M9", 173.68, 169.0], ["M9", 173.68, 175.0],
+    ["M9", 173.68, 181.0], ["M9", 179.68, 169.0], ["M9", 179.68, 175.0], ["M9", 179.68, 181.0],
 ]
 sources.VSS = [
-    ["M9", 57.24, 19.0], ["M9", 57.24, 25.0], ["M9", 57.24, 31.0],
-    ["M9", 91.80, 19.0], ["M9", 91.80, 25.0], ["M9", 91.80, 31.0],
-    ["M9", 143.64, 19.0], ["M9", 143.64, 25.0], ["M9", 143.64, 31.0],
-    ["M9", 195.48, 19.0], ["M9", 195.48, 25.0], ["M9", 195.48, 31.0],
-    ["M9", 247.32, 19.0], ["M9", 247.32, 25.0], ["M9", 247.32, 31.0],
-    ["M9", 299.16, 19.0], ["M9", 299.16, 25.0], ["M9", 299.16, 31.0],
-    ["M9", 57.24, 69.0], ["M9", 57.24, 75.0], ["M9", 57.24, 81.0],
-    ["M9", 91.80, 69.0], ["M9", 91.80, 75.0], ["M9", 91.80, 81.0],
-    ["M9", 143.64, 69.0], ["M9", 143.64, 75.0], ["M9", 143.64, 81.0],
-    ["M9", 195.48, 69.0], ["M9", 195.48, 75.0], ["M9", 195.48, 81.0],
-    ["M9", 247.32, 69.0], ["M9", 247.32, 75.0], ["M9", 247.32, 81.0],
-    ["M9", 299.16, 69.0], ["M9", 299.16, 75.0], ["M9", 299.16, 81.0],
-    ["M9", 57.24, 119.0], ["M9", 57.24, 125.0], ["M9", 57.24, 131.0],
-    ["M9", 91.80, 119.0], ["M9", 91.80, 125.0], ["M9", 91.80, 131.0],
-    ["M9", 143.64, 119.0], ["M9", 143.64, 125.0], ["M9", 143.64, 131.0],
-    ["M9", 195.48, 119.0], ["M9", 195.48, 125.0], ["M9", 195.48, 131.0],
-    ["M9", 57.24, 169.0], ["M9", 57.24, 175.0], ["M9", 57.24, 181.0],
-    ["M9", 91.80, 169.0], ["M9", 91.80, 175.0], ["M9", 91.80, 181.0],
-    ["M9", 143.64, 169.0], ["M9", 143.64, 175.0], ["M9", 143.64, 181.0],
-    ["M9", 195.48, 169.0], ["M9", 195.48, 175.0], ["M9", 195.48, 181.0],
+    ["M9", 44.68, 19.0], ["M9", 44.68, 25.0], ["M9", 44.68, 31.0], ["M9", 50.68, 19.0],
+    ["M9", 50.68, 25.0], ["M9", 50.68, 31.0], ["M9", 56.68, 19.0], ["M9", 56.68, 25.0],
+    ["M9", 56.68, 31.0], ["M9", 98.68, 19.0], ["M9", 98.68, 25.0], ["M9", 98.68, 31.0],
+    ["M9", 104.68, 19.0], ["M9", 104.68, 25.0], ["M9", 104.68, 31.0], ["M9", 146.68, 19.0],
+    ["M9", 146.68, 25.0], ["M9", 146.68, 31.0], ["M9", 152.68, 19.0], ["M9", 152.68, 25.0],
+    ["M9", 152.68, 31.0], ["M9", 194.68, 19.0], ["M9", 194.68, 25.0], ["M9", 194.68, 31.0],
+    ["M9", 200.68, 19.0], ["M9", 200.68, 25.0], ["M9", 200.68, 31.0], ["M9", 206.68, 19.0],
+    ["M9", 206.68, 25.0], ["M9", 206.68, 31.0], ["M9", 248.68, 19.0], ["M9", 248.68, 25.0],
+    ["M9", 248.68, 31.0], ["M9", 254.68, 19.0], ["M9", 254.68, 25.0], ["M9", 254.68, 31.0],
+    ["M9", 296.68, 19.0], ["M9", 296.68, 25.0], ["M9", 296.68, 31.0], ["M9", 302.68, 19.0],
+    ["M9", 302.68, 25.0], ["M9", 302.68, 31.0], ["M9", 44.68, 69.0], ["M9", 44.68, 75.0],
+    ["M9", 44.68, 81.0], ["M9", 50.68, 69.0], ["M9", 50.68, 75.0], ["M9", 50.68, 81.0],
+    ["M9", 56.68, 69.0], ["M9", 56.68, 75.0], ["M9", 56.68, 81.0], ["M9", 98.68, 69.0],
+    ["M9", 98.68, 75.0], ["M9", 98.68, 81.0], ["M9", 104.68, 69.0], ["M9", 104.68, 75.0],
+    ["M9", 104.68, 81.0], ["M9", 146.68, 69.0], ["M9", 146.68, 75.0], ["M9", 146.68, 81.0],
+    ["M9", 152.68, 69.0], ["M9", 152.68, 75.0], ["M9", 152.68, 81.0], ["M9", 194.68, 69.0],
+    ["M9", 194.68, 75.0], ["M9", 194.68, 81.0], ["M9", 200.68, 69.0], ["M9", 200.68, 75.0],
+    ["M9", 200.68, 81.0], ["M9", 206.68, 69.0], ["M9", 206.68, 75.0], ["M9", 206.68, 81.0],
+    ["M9", 248.68, 69.0], ["M9", 248.68, 75.0], ["M9", 248.68, 81.0], ["M9", 254.68, 69.0],
+    ["M9", 254.68, 75.0], ["M9", 254.68, 81.0], ["M9", 296.68, 69.0], ["M9", 296.68, 75.0],
+    ["M9", 296.68, 81.0], ["M9", 302.68, 69.0], ["M9", 302.68, 75.0], ["M9", 302.68, 81.0],
+    ["M9", 44.68, 119.0], ["M9", 44.68, 125.0], ["M9", 44.68, 131.0], ["M9", 50.68, 119.0],
+    ["M9", 50.68, 125.0], ["M9", 50.68, 131.0], ["M9", 56.68, 119.0], ["M9", 56.68, 125.0],
+    ["M9", 56.68, 131.0], ["M9", 98.68, 119.0], ["M9", 98.68, 125.0], ["M9", 98.68, 131.0],
+    ["M9", 104.68, 119.0], ["M9", 104.68, 125.0], ["M9", 104.68, 131.0], ["M9", 146.68, 119.0],
+    ["M9", 146.68, 125.0], ["M9", 146.68, 131.0], ["M9", 152.68, 119.0], ["M9", 152.68, 125.0],
+    ["M9", 152.68, 131.0], ["M9", 194.68, 119.0], ["M9", 194.68, 125.0], ["M9", 194.68, 131.0],
+    ["M9", 200.68, 119.0], ["M9", 200.68, 125.0], ["M9", 200.68, 131.0], ["M9", 206.68, 119.0],
+    ["M9", 206.68, 125.0], ["M9", 206.68, 131.0], ["M9", 44.68, 169.0], ["M9", 44.68, 175.0],
+    ["M9", 44.68, 181.0], ["M9", 50.68, 169.0], ["M9", 50.68, 175.0], ["M9", 50.68, 181.0],
+    ["M9", 56.68, 169.0], ["M9", 56.68, 175.0], ["M9", 56.68, 181.0], ["M9", 98.68, 169.0],
+    ["M9", 98.68, 175.0], ["M9", 98.68, 181.0], ["M9", 104.68, 169.0], ["M9", 104.68, 175.0],
+    ["M9", 104.68, 181.0], ["M9", 146.68, 169.0], ["M9", 146.68, 175.0], ["M9", 146.68, 181.0],
+    ["M9", 152.68, 169.0], ["M9", 152.68, 175.0], ["M9", 152.68, 181.0], ["M9", 194.68, 169.0],
+    ["M9", 194.68, 175.0], ["M9", 194.68, 181.0], ["M9", 200.68, 169.0], ["M9", 200.68, 175.0],
+    ["M9", 200.68, 181.0], ["M9", 206.68, 169.0], ["M9", 206.68, 175.0], ["M9", 206.68, 181.0],
 ]
+# end bump sources
