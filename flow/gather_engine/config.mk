@@ -65,6 +65,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1111
+# No memories are inferred from the RTL's arrays. Inferred, the reorder combiner's slot arrays were
+# widened and renamed, so sign-off's comparison with the RTL paired registers of different slots.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 
 # Synthesis maps to LVT and RVT only, as in the slice; SLVT is left to the timing repair.
 do-yosys do-yosys-canonicalize: override DONT_USE_CELLS += *_ASAP7_75t_SL
@@ -109,8 +112,9 @@ export HOLD_SLACK_MARGIN = 15
 
 # Routing
 # Signals up to M7. M8 and M9 carry only the supply. At a margin of 10%, thirty request crossbar
-# nets to the slices came out up to 0.42 ns at sign-off, against the slow corner's 0.32 ns limit.
-export SLEW_MARGIN = 25
+# nets to the slices came out up to 0.42 ns at sign-off, against the slow corner's 0.32 ns limit, and
+# at 25% seven still did (0.39 ns).
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
