@@ -218,8 +218,16 @@ module slice_request_queue
   end
 
   // The request crossbar holds back requests beyond the credits, so the queue never overflows.
+  // The checks start after the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (int'(count) - int'(granted) + int'(arrivals) <= DEPTH);
       assert (head_valid || !grant);
     end
