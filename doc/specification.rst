@@ -485,4 +485,9 @@ RTL freeze
 The RTL is frozen at commit ``b376603``, whose last change masked ``off_tlast`` and ``val_tlast`` by
 their valid after the four-state reset check found them unknown after reset. Both levels were taken
 to GDS from this RTL. A later RTL change needs a reason from a report, a review finding or a failing
-test, and is made as an ECO on the frozen design.
+test, and a change to the logic is made as an ECO on the frozen design.
+
+One change came after the freeze, and it does not touch the logic. The request queue's two assertions
+now wait for the first reset, because the gate-level runs from random start states fired them in
+``u_slice_3`` before reset had reached the slice. Synthesis drops assertions, so both netlists are
+the same as before.
