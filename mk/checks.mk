@@ -21,7 +21,7 @@ bench-ci:
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: model bench-ci reset-xcheck flow-ci early-ci
+ci: model bench-ci reset-xcheck request-latency flow-ci early-ci
 
 # Four-state reset check on the RTL, and its bad case, which must fail with exit 1
 .PHONY: reset-xcheck
@@ -29,7 +29,14 @@ reset-xcheck:
 	scripts/reset_xcheck --out build/reset_xcheck
 	scripts/reset_xcheck --out build/reset_xcheck/case --replace tests/cases/reset_xcheck_unreset_valid.sv; test $$? -eq 1
 
+# Request-to-combiner cycles of value requests without conflict on the RTL bench, and its bad case,
+# which must fail with exit 1
+.PHONY: request-latency
+request-latency:
+	scripts/request_latency --out build/request_latency
+	scripts/request_latency --out build/request_latency/case --replace tests/cases/request_latency_slice3_repeater.sv; test $$? -eq 1
+
 # Every level to GDS, the sign-off command on each, and the project's own scripts
 .PHONY: signoff
 signoff: signoff-gather_slice
-	$(MAKE) --no-print-directory signoff-gather_engine reset-xcheck
+	$(MAKE) --no-print-directory signoff-gather_engine reset-xcheck request-latency
