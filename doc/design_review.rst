@@ -87,7 +87,8 @@ First review
      - medium
      - The arbiter drives the macro pins directly, with a bypass when the queue is empty, which gives six
        edges to the combiner register.
-     - ``+test=latency``
+     - ``+test=latency``; ``make request-latency`` measures every conflict-free request at 6 cycles on
+       all four slices (bar 7)
 
 Second review
 -------------
