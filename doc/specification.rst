@@ -491,3 +491,9 @@ One change came after the freeze, and it does not touch the logic. The request q
 now wait for the first reset, because the gate-level runs from random start states fired them in
 ``u_slice_3`` before reset had reached the slice. Synthesis drops assertions, so both netlists are
 the same as before.
+
+The offset builder no longer keeps a separate enable register for level queue 1. That register had
+the same next state as the queue's write register, synthesis had already merged the two, and
+sign-off's comparison of the layout with the RTL could not pair them. Its enable is now its write,
+which is the logic that the layout already holds, so the layout was not rebuilt and the comparison
+proves it against this RTL.

@@ -508,16 +508,18 @@ module offset_builder (
   // queue ports
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_enable <= '0;
+      queue_enable[0] <= 1'b0;
       queue_write <= '0;
     end else begin
       for (int queue = 0; queue < 2; queue++) begin
         queue_write[queue] <= child_3 && !leaf_level_3 && (desc_3.level[0] == 1'(queue));
       end
       queue_enable[0] <= (child_3 && !leaf_level_3 && !desc_3.level[0]) || emit_go;
-      queue_enable[1] <= child_3 && !leaf_level_3 && desc_3.level[0];
     end
   end
+
+  // Queue 1 is only ever written here, so its enable is its write.
+  assign queue_enable[1] = queue_write[1];
 
   always_ff @(posedge clk) begin
     for (int queue = 0; queue < 2; queue++) begin
