@@ -11,6 +11,11 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at OpenROAD-flow-scripts' flow folder)
 endif
 
+# Tracked files keep the date of their content, so that a fresh checkout redoes no stage of the flow
+ifeq ($(shell scripts/restamp && echo ok),)
+$(error scripts/restamp failed)
+endif
+
 # Approved cell list
 CELL_LIST := build/celllist
 
@@ -158,6 +163,38 @@ final-gather_engine: route-gather_engine
 	klayout -b -r flow/gather_engine/gds_dedupe.py -rd gds=$(ENGINE_RESULTS)/6_final.gds \
 	    -rd slice_gds=$(SLICE_ECO_RESULTS)/6_final.gds
 
+# ECO on the routed top: drivers sized for slew at the slow corner (flow/gather_engine/eco.tcl),
+# written as flow variant eco and finished by the flow's own report and GDS steps and the dedupe.
+# ENGINE_WORK can name a copy of the top's work folder. The flow is then not run first, and the
+# WORK_HOME given after the orfs macro's own takes precedence.
+ENGINE_WORK ?= build/gather_engine
+ENGINE_ECO_SOURCE := $(ENGINE_WORK)/results/asap7/gather_engine/base
+ENGINE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/gather_engine/eco
+
+.PHONY: eco-gather_engine
+eco-gather_engine: $(if $(filter build/gather_engine,$(ENGINE_WORK)),final-gather_engine)
+	$(MAKE) --no-print-directory $(ENGINE_ECO_RESULTS)/6_final.gds
+
+$(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_SOURCE)/6_final.odb flow/gather_engine/eco.tcl flow/gather_engine/eco_extract.tcl
+	$(call orfs,gather_engine,run WORK_HOME=$(ENGINE_WORK) FLOW_VARIANT=eco RUN_SCRIPT=flow/gather_engine/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(abspath $(ENGINE_ECO_SOURCE)))
+	cp $(ENGINE_ECO_SOURCE)/6_final.sdc $(ENGINE_ECO_RESULTS)/6_1_fill.sdc
+	$(call orfs,gather_engine,WORK_HOME=$(ENGINE_WORK) FLOW_VARIANT=eco do-6_report do-gds)
+	klayout -b -r flow/gather_engine/gds_dedupe.py -rd gds=$@ -rd slice_gds=$(SLICE_ECO_RESULTS)/6_final.gds
+
+# gather_engine scan shift through the slices: the top's chains run on into each slice's own, so the
+# slice's routed netlist and the SRAM models go in with the top's. The bad case must fail with exit 1.
+ENGINE_SCAN_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
+ENGINE_SCAN_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/,fakeram_256x64.v fakeram_256x128.v fakeram7_256x32.v) \
+	macros/fakeregfile_64x64.v
+
+.PHONY: scan-gather_engine
+scan-gather_engine:
+	scripts/scan_shift_sim --top gather_engine --clock clk --clock ctl_clk \
+	    --block $(SLICE_ECO_RESULTS)/6_final.v $(addprefix --model ,$(ENGINE_SCAN_MODELS)) $(ENGINE_SCAN_NETLIST)
+	scripts/scan_shift_sim --top scan_parent --clock clk --clock ctl_clk --block tests/cases/scan_shift_block.v \
+	    tests/cases/scan_shift_block_bypassed.v; test $$? -eq 1
+
 # gather_engine sign-off: the signoff command, then the Vt report of the routed netlist and flat timing
 # across both levels
 .PHONY: vt-final-gather_engine signoff-gather_engine flat-timing
@@ -167,7 +204,7 @@ vt-final-gather_engine:
 
 signoff-gather_engine: final-gather_engine
 	signoff run signoff/gather_engine.toml --out build/signoff/gather_engine -j $(NUM_CORES)
-	$(MAKE) --no-print-directory vt-final-gather_engine flat-timing
+	$(MAKE) --no-print-directory vt-final-gather_engine flat-timing scan-gather_engine
 
 # Both levels' routed netlists and extracted parasitics, as their sign-off runs wrote them
 FLAT_TIMING_CORNERS := slow fast
@@ -221,8 +258,9 @@ help:
 	@echo "make cts-gather_slice      clock tree (also grt-, route-, final-, eco-gather_slice)"
 	@echo "make views-gather_slice    LEF and slow, fast and typical Liberty of the slice"
 	@echo "make signoff-gather_slice  slice to GDS, views, signoff, scan shift and Vt report"
-	@echo "make cts-gather_engine     clock tree of the top (also grt-, route-, final-gather_engine)"
+	@echo "make cts-gather_engine     clock tree of the top (also grt-, route-, final-, eco-gather_engine)"
 	@echo "make signoff-gather_engine top signoff, Vt report and flat timing"
+	@echo "make scan-gather_engine    scan shift of the routed top through the slices"
 	@echo "make flat-timing           flat timing of both levels from their signoff runs"
 
 include mk/checks.mk
