@@ -1,0 +1,331 @@
+# gather_engine ECO on the routed database: stronger drivers where the slow corner's slew nears its limit
+# The global-route estimate read the long nets from the request crossbar and the fill router to the
+# slices inside the slew limit, and the extracted parasitics did not (0.39 ns against 0.32 ns on an
+# INVx3). The nets are found by their extracted slew, and each driver is swapped for the smallest
+# equivalent cell that brings every pin of its net under the limit by the margin.
+
+set eco_dir [file dirname [info script]]
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set source_dir $::env(ECO_SOURCE)
+read_db $source_dir/6_final.odb
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $eco_dir .. lib setup.tcl]
+source $::env(FASTROUTE_TCL)
+
+set slew_scene slow
+set slew_margin 0.10
+if {$slew_scene ni [sta::scenes]} {
+    utl::error FLW 950 "No $slew_scene scene among [sta::scenes]."
+}
+
+proc read_extracted {spef} {
+    foreach scene [sta::scenes] {
+        read_spef -corner $scene $spef
+    }
+    set_propagated_clock [all_clocks]
+}
+
+# Slew checks of one scene as {pin limit slew}, worst first. Pins without a limit (the slices' and
+# SRAMs' inputs) are not listed.
+proc slew_checks {scene count {net ""}} {
+    sta::redirect_string_begin
+    if {$net eq ""} {
+        report_check_types -max_slew -max_count $count -scenes $scene
+    } else {
+        report_check_types -max_slew -max_count $count -scenes $scene -net $net
+    }
+    set text [sta::redirect_string_end]
+    set checks {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+} $line -> pin limit slew]} {
+            lappend checks [list $pin $limit $slew]
+        }
+    }
+    return $checks
+}
+
+proc over_target {limit slew margin} {
+    return [expr {$slew > $limit * (1.0 - $margin)}]
+}
+
+# Nets with a pin over its limit less the margin
+proc slew_nets {scene margin} {
+    set count 2000
+    while 1 {
+        set checks [slew_checks $scene $count]
+        if {[llength $checks] < $count || ![over_target {*}[lrange [lindex $checks end] 1 2] $margin]} {
+            break
+        }
+        set count [expr {2 * $count}]
+    }
+    set nets {}
+    foreach check $checks {
+        lassign $check pin limit slew
+        if {![over_target $limit $slew $margin]} continue
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {[llength $net] != 1} {
+            utl::warn FLW 951 "No net found for $pin ($slew ps)."
+            continue
+        }
+        set name [get_full_name $net]
+        if {$name ni $nets} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
+# Worst pin of a net over its limit less the margin, in ps
+proc net_excess {net scene margin} {
+    set excess -1e30
+    foreach check [slew_checks $scene 10000 $net] {
+        lassign $check pin limit slew
+        set excess [expr {max($excess, $slew - $limit * (1.0 - $margin))}]
+    }
+    return $excess
+}
+
+proc report_eco {label} {
+    foreach scene [sta::scenes] {
+        set checks [slew_checks $scene 2000]
+        set over 0
+        set near 0
+        foreach check $checks {
+            lassign $check pin limit slew
+            incr over [over_target $limit $slew 0.0]
+            incr near [over_target $limit $slew $::slew_margin]
+        }
+        lassign [concat [lindex $checks 0] none 0 0] pin limit slew
+        utl::info FLW 940 [format "ECO %s, %s: setup %.2f ps, hold %.2f ps, slew %.1f ps at %s, %d pins over the limit, %d within %.0f%%" \
+            $label $scene \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            $slew $pin $over $near [expr {100 * $::slew_margin}]]
+    }
+}
+
+proc worst_hold {} {
+    set worst 1e30
+    foreach scene [sta::scenes] {
+        set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
+    }
+    return $worst
+}
+
+read_extracted $source_dir/6_final.spef
+report_eco start
+set start_hold [worst_hold]
+
+# Driver sizing
+# Candidates are the driver's functional equivalents of at least its area, smallest first, and of the
+# driver's own Vt first at equal area. An LVT twin of the same size therefore comes before a larger
+# cell: it keeps the footprint and pins, so its nets need no new routing. SLVT and barred cells are
+# never taken.
+proc stronger_cells {inst} {
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(.*?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $cell -> family own_vt]} {
+        return {}
+    }
+    set master [lindex [get_lib_cells */$cell] 0]
+    set area [get_property $master area]
+    set barred [lmap lib_cell [get_lib_cells -quiet $::env(DONT_USE_CELLS)] { get_name $lib_cell }]
+    set ranked {}
+    foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_*] {
+        set name [get_name $lib_cell]
+        if {$name eq $cell || $name in $barred || [lsearch -exact -index 2 $ranked $name] >= 0} continue
+        if {![regexp {_ASAP7_75t_(R|L)$} $name -> vt]} continue
+        if {[get_property $lib_cell area] < $area || ![sta::equiv_cells $master $lib_cell]} continue
+        lappend ranked [list [expr {$vt ne $own_vt}] [get_property $lib_cell area] $name]
+    }
+    return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $ranked]] { lindex $entry 2 }]
+}
+
+proc size_for_slew {net scene margin} {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        utl::warn FLW 952 "Net $net has no single cell driver, not sized."
+        return 0
+    }
+    if {[[sta::sta_to_db_net [get_nets $net]] getSigType] eq "CLOCK"} {
+        utl::warn FLW 953 "Net $net is a clock net, not sized."
+        return 0
+    }
+    set inst [get_cells -of_objects $driver]
+    set original [get_property $inst ref_name]
+    set before [net_excess $net $scene $margin]
+    foreach candidate [stronger_cells $inst] {
+        replace_cell $inst $candidate
+        set excess [net_excess $net $scene $margin]
+        if {$excess <= 0} {
+            utl::info FLW 954 [format "Net %s: %s from %s to %s, worst pin %.1f ps over the target to %.1f ps under." \
+                $net [get_full_name $inst] $original $candidate $before [expr {-$excess}]]
+            return 1
+        }
+    }
+    replace_cell $inst $original
+    utl::warn FLW 955 [format "Net %s: no equivalent of %s (%s) reaches the target, %.1f ps over." \
+        $net [get_full_name $inst] $original $before]
+    return 0
+}
+
+# Sizing a driver loads the net ahead of it, so the query runs again on the nets not yet seen.
+set slew_edit {
+    set seen {}
+    set ::sized 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set nets [lmap net [slew_nets $slew_scene $slew_margin] { if {$net in $seen} continue; set net }]
+        if {![llength $nets]} break
+        foreach net $nets {
+            lappend seen $net
+            incr ::sized [size_for_slew $net $slew_scene $slew_margin]
+        }
+    }
+    utl::info FLW 956 "$::sized drivers swapped for [llength $seen] nets over the target at $slew_scene."
+}
+
+# Pins of every net, with their extent and their cell's size, to find the nets that an edit touched.
+# A Vt twin of the same size has the same pins, so its nets keep their wires.
+proc cell_size {inst} {
+    set master [$inst getMaster]
+    return [$master getWidth]x[$master getHeight]
+}
+
+proc net_shapes {} {
+    set shapes {}
+    foreach net [[flow_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set box [$iterm getBBox]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[cell_size $inst]@[$box xMin],[$box yMin],[$box xMax],[$box yMax]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+proc drc_count {report} {
+    set count 0
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+
+# One ECO round: the edit runs between the two halves of an incremental global route. Cells that the
+# edit added or gave another size are legalized, every other cell keeps its place. The nets whose
+# pins changed or moved lose their wires and are routed again. A round that changed no pin ends
+# before routing.
+proc eco_round {label edit} {
+    remove_fillers
+    set before [net_shapes]
+    set sizes {}
+    foreach inst [[flow_block] getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED}} {
+            dict set sizes [$inst getName] [cell_size $inst]
+        }
+    }
+    global_route -start_incremental
+
+    uplevel #0 $edit
+
+    set held {}
+    foreach inst [[flow_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $sizes $name] && [dict get $sizes $name] eq [cell_size $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set after [net_shapes]
+    set touched 0
+    foreach net [[flow_block] getNets] {
+        set name [$net getName]
+        if {[$net isSpecial]} continue
+        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
+        }
+    }
+    utl::info FLW 942 "ECO $label: $touched nets to route again."
+    global_route -end_incremental
+    if {$touched == 0} {
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        report_eco $label
+        return 0
+    }
+
+    set drc_report $::env(REPORTS_DIR)/eco_${label}_drc.rpt
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [drc_count $drc_report]
+    if {$violations > 0} {
+        utl::error FLW 943 "ECO $label: $violations routing violations left, see $drc_report."
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    # Extracted afresh, so that the next step sees routed parasitics. extract_parasitics drops the
+    # router's patches from the database it runs on, so it runs in a session of its own.
+    set ::env(ECO_EXTRACT_DB) $::env(OBJECTS_DIR)/eco_$label.odb
+    set ::env(ECO_EXTRACT_SPEF) $::env(OBJECTS_DIR)/eco_$label.spef
+    write_db $::env(ECO_EXTRACT_DB)
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        [file join $::eco_dir eco_extract.tcl] >@ stdout 2>@ stderr
+    read_extracted $::env(ECO_EXTRACT_SPEF)
+    report_eco $label
+    return 1
+}
+
+# Slew rounds
+# A second round takes what the new routes left over the target.
+for {set round 1} {$round <= 2} {incr round} {
+    if {![llength [slew_nets $slew_scene $slew_margin]]} break
+    if {![eco_round slew_$round $slew_edit]} break
+}
+
+# Hold
+# Sized drivers speed up their paths. Hold is repaired only where it fell below the flow's margin and
+# more than 1 ps below where it started, so that a new extraction alone does not start a round.
+set hold_floor [expr {min($::env(HOLD_SLACK_MARGIN), $start_hold - 1.0)}]
+if {[worst_hold] < $hold_floor} {
+    eco_round hold "repair_timing -hold -hold_margin $hold_floor -max_buffer_percent 5 -verbose"
+}
+
+# Final state
+set failures {}
+foreach scene [sta::scenes] {
+    set over [llength [slew_nets $scene 0.0]]
+    if {$over > 0} {
+        lappend failures "$over nets over the slew limit at $scene"
+    }
+    foreach side {max min} {
+        set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        if {$slack < 0} {
+            lappend failures [format "%s slack %.2f ps at %s" $side $slack $scene]
+        }
+    }
+}
+if {[llength $failures]} {
+    utl::error FLW 944 "ECO left [join $failures {, }]."
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
