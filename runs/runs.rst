@@ -137,3 +137,13 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 0 router, 8 M6.AUX.3
      - 6,122.0
      - top_route_and_signoff
+   * - top 7
+     - gather_engine
+     - GDS; new M8 and M9 grid, no inferred memories; whole sign-off run OPEN (mutants)
+     - +71.1 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, SS)
+     - 0
+     - 0 router, 0 DRC
+     - 6,222.4
+     - top_run7_signoff

@@ -5,19 +5,19 @@ gather_engine,bench_leaf_per_cycle,3.766
 gather_engine,bench_offset_latency_cycles,25
 gather_engine,bench_peak_beats_per_cycle,1
 gather_engine,bench_value_latency_cycles,37
-gather_engine,cell_area_um2,6122.04
+gather_engine,cell_area_um2,6222.35
 gather_engine,core_area_um2,60536.2
 gather_engine,die_area_um2,61644.2
 gather_engine,excepted_endpoints,16
 gather_engine,exceptions,6
-gather_engine,hold_slack_ns,0.005574
+gather_engine,hold_slack_ns,0.003518
 gather_engine,max_delays_ns,1.111
 gather_engine,period_ns,1.111
-gather_engine,power_mw,148.833
-gather_engine,setup_slack_ns,0.059534
-gather_engine,synth_cells,43586
+gather_engine,power_mw,148.939
+gather_engine,setup_slack_ns,0.071139
+gather_engine,synth_cells,43463
 gather_engine,timed_endpoints,35504
-gather_engine,wire_length_um,316687
+gather_engine,wire_length_um,318278
 gather_slice,bench_cycles,9186
 gather_slice,bench_deep_value_latency_cycles,72
 gather_slice,bench_leaf_per_cycle,3.766

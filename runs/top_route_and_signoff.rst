@@ -9,7 +9,7 @@ Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path``). Figures from the
 before extraction; the sign-off figures are from extracted parasitics, with the SRAM paths resting on
 typical-only views.
 
-.. image:: gather_engine_final.png
+.. image:: gather_engine_run6.png
 
 Global route at the notch
 -------------------------

@@ -20,6 +20,15 @@ view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 view.set_config("no-stipple", "true")
 view.max_hier()
+
+# Layers named in HIDE_LAYERS (a supply mesh that would cover the picture) are left out
+hidden = os.environ.get("HIDE_LAYERS", "").split()
+iterator = view.begin_layers()
+while not iterator.at_end():
+    layer = iterator.current()
+    if any(layer.source.startswith(name) for name in hidden):
+        layer.visible = False
+    iterator.next()
 view.zoom_fit()
 
 # Size follows the outline's aspect ratio
