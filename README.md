@@ -8,9 +8,9 @@ gather-slice partition placed four times plus a top level with five more SRAMs.
 
 ![gather_engine after routing](runs/gather_engine_final.png)
 
-The picture is the routed top of run 7, without its M8 and M9 supply mesh: the four slices in the southern band, the bus channel over them, the
-level queues and reorder buffer macros against the north edge of the west arm, and the notch for the
-decompressor in the northeast corner. The routed slice is in `runs/gather_slice_final.png`.
+The picture is the routed top of run 7, without its M8 and M9 supply mesh: the four slices in the
+southern band, the bus channel over them, the level queues and reorder buffer macros against the
+north edge of the west arm, and the notch for the decompressor in the northeast corner. The routed slice is in `runs/gather_slice_final.png`.
 
 **Status: not signed off.** `gather_slice` gives SIGNOFF PASS on its routed database after a scripted
 ECO. `gather_engine` gives SIGNOFF OPEN on its routed run 7: 28 checks pass, and the one open item
