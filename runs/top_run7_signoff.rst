@@ -104,7 +104,15 @@ Flat timing and sign-off
 
 Flat timing of both levels in sta (``make flat-timing``, both final netlists and every slice copy's
 SPEF) gave +60.6 ps setup and +10.1 ps hold at the slow corner and +310.4 ps and +6.3 ps at the fast
-one. The Vt report of the final netlist found 0 banned cells and 2 SLVT cells.
+one. The Vt report of the final netlist found 0 banned cells and 2 SLVT cells. The scan shift simulation
+through the top and the four slices (``make scan-gather_engine``, Icarus, about 100 minutes) passed
+every chain::
+
+    top         gather_engine, 9 chains, 16627 scan flops, 16883 shift cycles
+    chain 0     scan_in[0] -> scan_out[0]: 211 flops, inverted
+    chain 1     scan_in[1] -> scan_out[1]: 2051 flops, inverted
+    chain 2     scan_in[2] -> scan_out[2]: 2053 flops, inverted
+    PASS
 
 The first whole sign-off run on run 7's layout passed every check except mutants and levels, which
 asked for the slice's run again because the RTL had changed. After the slice's whole run passed

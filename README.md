@@ -56,8 +56,8 @@ Closed:
 - The bench on the RTL (11 runs), coverage, the four-state reset check (`make reset-xcheck`), the
   request latency check (`make request-latency`), the reference model's self-test, the cell list and
   Vt report, constraints for both levels and modes.
-- The scan shift simulation through the top and the slices passed on run 6's routed netlist (9 chains,
-  16,627 flops).
+- The scan shift simulation through the top and the slices (`make scan-gather_engine`) passes on run
+  7's routed netlist: 9 chains, 16,627 scan flops (8,095 in the top, 2,133 in each slice).
 
 Open:
 
@@ -66,8 +66,6 @@ Open:
   reset that another register's reset makes redundant, or an idle offset lane read that shows only in
   beat timing, for which the interface gives no latency. No test written from the interface reaches
   them.
-- The scan shift simulation has not yet been run on run 7's routed netlist (`make scan-gather_engine`,
-  about 100 minutes).
 - The top's layout was built from the RTL before the offset builder took level queue 1's enable from
   its write register. The rtl check proves the layout against the present RTL, but a rebuild from this
   commit will give a new layout, which has not been signed off.
