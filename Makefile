@@ -130,10 +130,19 @@ scan-gather_slice:
 vt-final-gather_slice:
 	scripts/vt_report --top gather_slice $(SLICE_ECO_RESULTS)/6_final.v
 
-signoff-gather_slice: eco-gather_slice
+# Threads for one signoff run; make signoff gives it less while a flow runs beside it
+SIGNOFF_JOBS ?= $(NUM_CORES)
+
+.PHONY: signoff-run-gather_slice slice-views
+signoff-run-gather_slice:
+	signoff run signoff/gather_slice.toml --out build/signoff/gather_slice -j $(SIGNOFF_JOBS)
+
+# The slice's views, from its ECO database
+slice-views: eco-gather_slice
 	$(MAKE) --no-print-directory views-gather_slice
-	signoff run signoff/gather_slice.toml --out build/signoff/gather_slice -j $(NUM_CORES)
-	$(MAKE) --no-print-directory scan-gather_slice vt-final-gather_slice
+
+signoff-gather_slice: slice-views
+	$(MAKE) --no-print-directory signoff-run-gather_slice scan-gather_slice vt-final-gather_slice
 
 # gather_engine: the slices come in as hard macros, by their views
 $(SLICE_VIEWS)/gather_slice.lef:
@@ -202,9 +211,12 @@ scan-gather_engine:
 vt-final-gather_engine:
 	scripts/vt_report --top gather_engine $(ENGINE_RESULTS)/6_final.v
 
+.PHONY: signoff-run-gather_engine
+signoff-run-gather_engine:
+	signoff run signoff/gather_engine.toml --out build/signoff/gather_engine -j $(SIGNOFF_JOBS)
+
 signoff-gather_engine: final-gather_engine
-	signoff run signoff/gather_engine.toml --out build/signoff/gather_engine -j $(NUM_CORES)
-	$(MAKE) --no-print-directory vt-final-gather_engine flat-timing scan-gather_engine
+	$(MAKE) --no-print-directory signoff-run-gather_engine vt-final-gather_engine flat-timing scan-gather_engine
 
 # Both levels' routed netlists and extracted parasitics, as their sign-off runs wrote them
 FLAT_TIMING_CORNERS := slow fast

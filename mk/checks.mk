@@ -36,7 +36,21 @@ request-latency:
 	scripts/request_latency --out build/request_latency
 	scripts/request_latency --out build/request_latency/case --replace tests/cases/request_latency_slice3_repeater.sv; test $$? -eq 1
 
-# Every level to GDS, the sign-off command on each, and the project's own scripts
+# Every level to GDS, the sign-off command on each, and the project's own scripts. Steps that do not
+# wait on each other run side by side, each as its own make with its log in build/logs/signoff: the
+# slice's checks beside the top's flow, and the top's scan simulation beside its signoff run. The
+# flows keep NUM_CORES threads, so that they repeat exactly; a signoff run beside a flow gets
+# SIGNOFF_SIDE_JOBS. Every step runs, and the target fails when any of them fails.
+SIGNOFF_SIDE_JOBS ?= 4
+SIGNOFF_LOGS := build/logs/signoff
+SUBMAKE := $(MAKE) --no-print-directory
+
 .PHONY: signoff
-signoff: signoff-gather_slice
-	$(MAKE) --no-print-directory signoff-gather_engine reset-xcheck request-latency
+signoff:
+	$(SUBMAKE) slice-views
+	scripts/side_by_side $(SIGNOFF_LOGS)/slice "$(SUBMAKE) final-gather_engine" \
+	    "$(SUBMAKE) signoff-run-gather_slice SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)" "$(SUBMAKE) scan-gather_slice" \
+	    "$(SUBMAKE) vt-final-gather_slice" "$(SUBMAKE) reset-xcheck" "$(SUBMAKE) request-latency"
+	scripts/side_by_side $(SIGNOFF_LOGS)/engine "$(SUBMAKE) signoff-run-gather_engine SIGNOFF_JOBS=$(SIGNOFF_JOBS)" \
+	    "$(SUBMAKE) scan-gather_engine" "$(SUBMAKE) vt-final-gather_engine"
+	$(SUBMAKE) flat-timing

@@ -3,7 +3,7 @@ package gather_pkg;
 
   // Sizing, frozen after the first synthesis
   localparam int REQUEST_QUEUE_DEPTH = 48;
-  localparam int COMBINER_ROWS = 8;
+  localparam int COMBINER_ROWS = 16;
 
   // Chunk layout
   localparam int SLICE_COUNT = 4;

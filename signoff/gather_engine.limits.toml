@@ -1,7 +1,11 @@
 # gather_engine: the take and gather engine, top level
 kind = "block"
 kit = "asap7"
-cells = 32000
+# The sheet planned about 16,000 cells for the top's own logic. Its first synthesis gave about
+# 59,000, most of it flip-flop storage in the reorder combiner (16 open rows) and the output FIFOs,
+# and the specification's corrected plan is about 52,000 at 16 combiner rows. The setting keeps
+# the usual margin over that plan.
+cells = 64000
 related_clocks = [["clk", "ctl_clk"]]
 
 [timing]
@@ -83,3 +87,8 @@ min = 3.0
 [[goal]]
 figure = "bench_peak_beats_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 326.16 x 189.00 um with the northeast notch; it never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 61644.25

@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x128 = 7.0
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram7_256x32 = 3.0
+
+# Outline fixed at RTL freeze: 74.76 x 88.56 um, sized for 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 6620.75
