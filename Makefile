@@ -218,6 +218,12 @@ signoff-run-gather_engine:
 signoff-gather_engine: final-gather_engine
 	$(MAKE) --no-print-directory signoff-run-gather_engine vt-final-gather_engine flat-timing scan-gather_engine
 
+# Short Vt excerpts of both final netlists for runs/, generated and committed
+.PHONY: vt-excerpts
+vt-excerpts:
+	scripts/vt_excerpt --top gather_slice $(SLICE_ECO_RESULTS)/6_final.v runs/gather_slice_vt.txt
+	scripts/vt_excerpt --top gather_engine $(ENGINE_RESULTS)/6_final.v runs/gather_engine_vt.txt
+
 # Both levels' routed netlists and extracted parasitics, as their sign-off runs wrote them
 FLAT_TIMING_CORNERS := slow fast
 

@@ -1,8 +1,16 @@
 Integration notes
 =================
 
-These notes are for the team that places the gather engine in a query pipeline. The interface
-document gives the behaviour at the ports, and the specification gives the design behind it.
+The gather engine is one hard block of a query pipeline, 326.16 by 189.00 um with a notch in its
+northeast corner for the decompressor. It holds four copies of the hardened gather slice and 17 SRAM
+macros, runs on a 900 MHz core clock and a 450 MHz control clock, and routes its signals on M1 to M7.
+These notes are for the team that places it. *Gather engine interface* gives the behaviour at the
+ports, and *Gather engine specification* the design behind it.
+
+The figures come from the routed top of run 7 with the slice's ECO database. Clock and timing figures
+are from flat timing on the top's run 7 and the slice's ECO database (``make flat-timing``, both
+netlists and each slice copy's SPEF in one sta session a corner), and power and IR drop from the
+sign-off runs of the same two layouts.
 
 Neighbours
 ----------
@@ -19,16 +27,287 @@ writer takes both output streams. Each of them must follow three rules that the 
   that takes the whole last-level offsets packet before it raises ``val_tready``, or the whole value
   packet before it raises ``off_tready``, deadlocks the engine once its reorder buffer is full.
 
-Clocks and resets
------------------
+The last rule is case S4 of *Design review*. The engine does not buffer a whole batch to lift it, so
+the writer must keep it. The testbench holds each stream off for 2,000 cycles while the other runs
+(``+test=backpressure``), and that run passes.
 
-``ctl_clk`` must come from the same source as ``clk``, divided by two, with its rising edges on
-rising edges of ``clk``. The engine times the two clocks as one synchronous pair, and its clock
-trees are balanced against each other at its ports. A ``ctl_clk`` that is generated elsewhere or
-shifted in phase is not supported.
+Clocks
+------
 
-Both resets are asynchronous and active low, and each must be held for at least four cycles of its
-own clock with both clocks running. Either domain can be reset alone.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+     - Clock pins
+   * - ``clk``
+     - 1.111 ns
+     - the slices, the SRAMs and all top logic but the AXI4-Lite slave
+     - 7,886 top registers, 2,133 in each slice, 17 SRAMs
+   * - ``ctl_clk``
+     - 2.222 ns
+     - ``control_registers`` and the AXI4-Lite slave
+     - 213 registers
+
+``ctl_clk`` must be ``clk`` divided by two from the same source, with each of its rising edges on a
+rising edge of ``clk`` at the engine's pins. The engine creates both clocks on their ports with no
+latency and times them as one synchronous pair, so a transfer between them is an ordinary path of one
+``clk`` period with no synchronizer. A ``ctl_clk`` that is generated elsewhere or arrives shifted in
+phase is not supported.
+
+Inside the engine the two trees are balanced at the registers. ``ctl_clk`` has the shallower tree, and
+buffers at its root bring its mean register arrival to within 11.1 ps of that of ``clk`` at the slow
+corner and 18.5 ps at the fast one. The transfers between the two clocks keep this slack in the flat
+run::
+
+    FLAT slow crossing clk to ctl_clk setup 686.1 ps hold 78.5 ps
+    FLAT slow crossing ctl_clk to clk setup 402.2 ps hold 110.3 ps
+    FLAT fast crossing clk to ctl_clk setup 868.9 ps hold 41.5 ps
+    FLAT fast crossing ctl_clk to clk setup 713.0 ps hold 29.9 ps
+
+A phase error between the two pins shifts all of these transfers by its size. A ``ctl_clk`` that
+comes late takes from the hold slack of the transfers from ``clk`` (41.5 ps at the fast corner), and
+one that comes early from the transfers into ``clk`` (29.9 ps). These are margins of the routed layout
+and not an allowance, since the engine was signed off with both clocks in phase.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing reports the clock arrival at each register and SRAM clock pin, grouped by level. A pin's
+arrival is counted from the clock port, midway between its early and late arrival under the 5% OCV
+derate, and the skew of a group is its latest arrival less its earliest. The ``all`` group holds the
+registers of both levels and ``srams_slices`` the twelve banks of the four slices. Figures are in ns::
+
+    FLAT slow latency clk top min 0.2844 max 0.3378 mean 0.3137 skew 0.0534 pins 7886
+    FLAT slow latency clk u_slice_0 min 0.3060 max 0.3508 mean 0.3244 skew 0.0448 pins 2133
+    FLAT slow latency clk u_slice_1 min 0.2961 max 0.3410 mean 0.3146 skew 0.0448 pins 2133
+    FLAT slow latency clk u_slice_2 min 0.3076 max 0.3524 mean 0.3260 skew 0.0448 pins 2133
+    FLAT slow latency clk u_slice_3 min 0.3379 max 0.3827 mean 0.3563 skew 0.0448 pins 2133
+    FLAT slow latency clk all min 0.2844 max 0.3827 mean 0.3223 skew 0.0984 pins 16418
+    FLAT slow latency clk srams_top min 0.3046 max 0.3331 mean 0.3215 skew 0.0285 pins 5
+    FLAT slow latency clk srams_slices min 0.3428 max 0.3913 mean 0.3621 skew 0.0485 pins 12
+    FLAT slow latency ctl_clk top min 0.2982 max 0.3062 mean 0.3026 skew 0.0080 pins 213
+    FLAT fast latency clk top min 0.1757 max 0.2121 mean 0.1959 skew 0.0364 pins 7886
+    FLAT fast latency clk u_slice_0 min 0.1813 max 0.2143 mean 0.1932 skew 0.0330 pins 2133
+    FLAT fast latency clk u_slice_1 min 0.1806 max 0.2136 mean 0.1925 skew 0.0330 pins 2133
+    FLAT fast latency clk u_slice_2 min 0.1959 max 0.2289 mean 0.2077 skew 0.0330 pins 2133
+    FLAT fast latency clk u_slice_3 min 0.2209 max 0.2539 mean 0.2327 skew 0.0330 pins 2133
+    FLAT fast latency clk all min 0.1757 max 0.2539 mean 0.2014 skew 0.0782 pins 16418
+    FLAT fast latency clk srams_top min 0.1913 max 0.2075 mean 0.2011 skew 0.0161 pins 5
+    FLAT fast latency clk srams_slices min 0.2088 max 0.2551 mean 0.2266 skew 0.0462 pins 12
+    FLAT fast latency ctl_clk top min 0.1747 max 0.1800 mean 0.1774 skew 0.0053 pins 213
+
+The port budgets count from the mean arrival at the top's registers, which is 313.7 ps after the
+``clk`` pin at the slow corner and 195.9 ps at the fast one (302.6 ps and 177.4 ps for ``ctl_clk``).
+A neighbour's register that is clocked at that moment sees the budgets as the specification gives
+them, so the chip's tree should treat the engine's two clock pins as sinks with these insertion
+delays.
+
+Each slice clocks its registers through its own tree, with the same 44.8 ps of skew (33.0 ps at the
+fast corner) in all four copies. The top gives each slice a separate branch, meant to bring the
+slice's registers to the top's mean. Slices 0 to 2 land within 12.3 ps of that mean at the slow corner.
+Slice 3 lies under the notch, about 300 um of wire from the ``clk`` pin, and its registers run 42.6 ps
+behind the top's mean at the slow corner and 36.8 ps at the fast one, so the skew across both levels
+is 98.4 ps and 78.2 ps. At both levels each SRAM clock pin has a buffer to itself beside it. Flat
+timing includes all of this and passes at both corners::
+
+    FLAT slow setup WNS 60.6 ps TNS 0.0 ps, hold WNS 10.1 ps TNS 0.0 ps
+    FLAT fast setup WNS 310.4 ps TNS 0.0 ps, hold WNS 6.3 ps TNS 0.0 ps
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each is released through a two-stage synchronizer on
+its clock. Both clocks must run while either reset is asserted. The resets need no order: either
+can be asserted and released alone, or both together, at any time. Inside the engine the path from
+each reset pin to its synchronizer is held to one ``clk`` period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - Reset
+     - Minimum assertion
+     - Ports held closed
+     - A reset of this domain alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - ``sel_tready``, ``fill_ready``, ``off_tvalid`` and ``val_tvalid`` are 0 from the first ``clk``
+       cycle of the reset until at most six ``clk`` cycles after ``rst_n`` rises
+     - discards every job and waiting selection beat, returns the chunk state to Empty and clears the
+       error bits and counters. The banks keep their contents but are not read until a new fill ends.
+       The control registers keep their values.
+   * - ``ctl_rst_n``
+     - 4 ``ctl_clk`` cycles
+     - the AXI4-Lite ready and valid outputs are 0 from the first ``ctl_clk`` cycle of the reset until
+       at most four ``ctl_clk`` cycles after ``ctl_rst_n`` rises
+     - returns every register to its reset value, so ``ENABLE`` is 0. A running job completes with the
+       configuration it captured, and waiting jobs wait until ``ENABLE`` is set again. A clear that
+       has not acted yet is dropped, and the error bits and counters are kept.
+
+An AXI4-Lite transaction that is under way when the control reset asserts is dropped, and the master
+must drop it too. A port accepts a transfer in its first cycle after reset. A typical start holds
+both resets for at least four ``ctl_clk`` cycles, releases them, writes the level configuration over
+AXI4-Lite, sets ``ENABLE``, loads a chunk and then sends jobs. *Gather engine interface* (Resets) has
+the full rules.
+
+Ports
+-----
+
+Each port is driven from or captured in a flip-flop near its pin. The budgets are the time that the
+engine leaves outside it, counted from the mean clock arrival at its registers, as
+*Gather engine specification* (Timing budgets) derives them. Pin positions are those of run 7, with
+x from the west edge and y from the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 17 8 30 7 21
+
+   * - Interface
+     - Ports
+     - Clock
+     - Edge and position (um)
+     - Layer
+     - Budget outside the engine
+   * - selection input
+     - ``sel_*`` (148 pins)
+     - ``clk``
+     - west, y 124.8 to 187.9
+     - M4
+     - inputs 400 ps, ``sel_tready`` 550 ps
+   * - AXI4-Lite slave
+     - ``axil_*`` (98)
+     - ``ctl_clk``
+     - west, y 110.1 to 124.7
+     - M4
+     - 1,100 ps in and out
+   * - clocks and resets
+     - ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
+     - 
+     - west, y 96.1 to 122.4
+     - M4
+     - resets asynchronous
+   * - scan
+     - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - both
+     - west, y 90.7 to 124.5
+     - M4
+     - 30% of the period (chain 0 on ``ctl_clk``)
+   * - offsets output
+     - ``off_*`` (154)
+     - ``clk``
+     - north edge of the west arm, x 83.4 to 137.3
+     - M5
+     - outputs 550 ps, ``off_tready`` 400 ps
+   * - values output
+     - ``val_*`` (151)
+     - ``clk``
+     - north edge of the west arm, x 144.2 to 207.5
+     - M5
+     - outputs 550 ps, ``val_tready`` 400 ps
+   * - chunk fill
+     - ``fill_*`` (142)
+     - ``clk``
+     - the notch's west and south edges
+     - M4, M5
+     - inputs 390 ps, ``fill_ready`` 550 ps
+   * - supply
+     - ``VDD``, ``VSS``
+     - 
+     - M9 straps over the whole engine but the notch
+     - M9
+     - 
+
+No pin sits on the east edge, along the slices' south edge or on the part of the north edge that the
+notch takes. On the west edge the pins stay beside the arm and the channel, because slice 0 reaches
+the die edge's margin further south.
+
+The notch is 114.16 by 75.60 um, from x = 212.00 um and y = 113.40 um to the northeast corner. Nothing
+of the engine lies in it, not even on M8 or M9, because placement and all routing layers are blocked
+there. The fill pins face the decompressor from the notch's two inner edges, one every 0.48 um and
+gathered at the notch's inner corner, so that the fill router's input flip-flops sit together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Notch edge
+     - Pins, in order from the corner, lowest bit first
+     - Layer
+     - Position (um)
+   * - west side, x = 212.00
+     - ``fill_valid``, ``fill_ready``, ``fill_last``, ``fill_addr``, ``fill_data[63:0]``
+     - M4
+     - y 114.5 to 151.5
+   * - south side, y = 113.40
+     - ``fill_data[127:64]``
+     - M5
+     - x 213.1 to 243.3
+
+Power
+-----
+
+The slices carry M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top has the
+same rails and lower straps in its standard-cell area, pairs of 0.544 um M7 straps every 8.64 um that
+run north to south over everything and land on the slices' M6 pins, and the upper grid on M8 and M9.
+M8 (horizontal) and M9 (vertical) carry no signals, so their straps are 2 um wide and 1 um apart, one
+of each rail every 6 um. The M9 straps are the engine's supply pins, VDD centred at x = 5.68 + 6k um
+and VSS at x = 2.68 + 6k um, and the chip grid connects to them. They stop at the notch.
+
+The IR analysis assumes the chip's 16 um bumps in rows 50 um apart (y = 25, 75, 125 and 175 um), VDD
+at x = 25 + 50i um and VSS at x = 50 + 50i um, with none over the notch. That gives 22 VDD and 20 VSS
+bumps on the engine. Each bump feeds every M9 strap of its rail that lies wholly under it, at the
+bump's centre line and 6 um either side, 144 feed points a rail. ``scripts/bump_sources`` writes these
+points into the ``[power]`` block of the top's sign-off configuration, so a different bump map means
+running it with the new rule and repeating the IR analysis.
+
+The 3% limit per rail is shared as 2.0% for the top and 1.0% for a slice (*Gather engine
+specification*, Power). The top's analysis charges each slice with its power at the slice's
+supply pins and stops there, so its figure leaves out the drop inside the slices, and the two levels'
+drops add.
+
+.. list-table:: Static IR drop at TT, 0.70 V, on the sustained workload
+   :header-rows: 1
+
+   * - Rail
+     - Slice (ECO database, fed at its M6 pins)
+     - Top (run 7, fed at the bumps)
+     - Sum
+     - Limit
+   * - VDD
+     - 0.34% (2.37 mV)
+     - 1.47% (10.3 mV)
+     - 1.81%
+     - 3%
+   * - VSS
+     - 0.35% (2.43 mV)
+     - 1.61% (11.3 mV)
+     - 1.96%
+     - 3%
+
+The sum adds the worst point of each level. The top's worst points are at the reorder buffer macros,
+and where the slices draw their current the top's report gives at most 1.12% on VDD (``u_slice_2``)
+and 1.21% on VSS (``u_slice_3``), so the drop at a slice cell stays below the sum.
+
+Sign-off puts the engine's power at 148.9 mW at TT on the sustained workload (run 7). Each slice copy
+counts with the 23.5 mW of ``u_slice_0`` in the slice's sign-off run, on the same workload, and
+sign-off adds the specification's per-macro SRAM power to each SRAM's Liberty power.
+
+.. list-table:: Power at TT on the sustained workload
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - top standard cells, clock tree included
+     - 17.8
+   * - top SRAMs, Liberty power
+     - 20.1
+   * - top SRAMs, specification's figure (2 x 4 mW + 3 x 3 mW)
+     - 17.0
+   * - four slices, 23.5 each (1.8 cells, 7.7 bank Liberty power, 14.0 specification's figure)
+     - 94.0
+   * - engine
+     - 148.9
 
 Scan
 ----
@@ -37,13 +316,81 @@ The engine has nine scan chains. Chain 0 holds the ``ctl_clk`` flip-flops, and c
 ``clk`` flip-flops, each a top-level segment followed by one chain of one slice. ``scan_en`` also
 drives the test enable of every clock gate. In shift mode both clocks run at 100 MHz.
 
-Physical views
---------------
+Approved cell list
+------------------
 
-The hand-off views of each level are built by ``make views``: the routed database's GDS, the LEF
-abstract, Liberty timing models for the slow, typical and fast corners, the netlist, the SPEF and the
-SDC of each mode. The outline has a notch in its northeast corner for the decompressor, and the fill
-pins sit on the notch's inner edges.
+The yield-approved list is part of the hand-off. ``scripts/make_cell_list`` writes it from whatever
+ASAP7 kit ``$FLOW_HOME`` points at, so another installation of the kit gets its list from one
+command, run at the repository root::
 
-The engine routes signals on M1 to M7. M8 and M9 carry power, and the chip grid connects to the
-engine's M9 straps.
+    FLOW_HOME=/path/to/OpenROAD-flow-scripts/flow scripts/make_cell_list build/celllist
+
+It needs ``tclsh`` and ``zcat``, reads the four standard-cell LEFs and the slow-corner Liberty files of
+``platforms/asap7``, and stops with exit 2 when a flavour's views are missing. It writes
+``dont_use.txt`` (the banned cells), ``clock_cells.txt`` (the cells that may drive a clock net),
+``cells.tsv`` (each cell with its kind, drive, area and status) and ``summary.txt``. On the installed
+kit it finds 848 cells, 212 in each of the R, L, SL and SRAM flavours, and removes only the cells that
+the approved list's rules name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Cells removed
+   * - every xp33 cell, in every flavour
+     - 120 (30 a flavour)
+   * - SLVT flip-flops
+     - 17
+   * - SLVT latches
+     - 6
+   * - SLVT clock gates
+     - 10
+   * - ``dont_use.txt`` in all
+     - 153
+
+The kit has no dedicated clock buffer, and its dedicated clock inverters are all x5p33 or larger, so
+the rule on clock buffers and inverters below x4 is kept on the clock network. ``clock_cells.txt``
+holds the 104 buffers and inverters at x4 and above (26 a flavour), and the tree builder, clock repair
+and any clock ECO use only those. The list replaces the platform's default don't-use list, which
+would also bar the scan flip-flops and clock gates. The flow keeps ``DFFHQx4`` and ``DFFLQx4`` out of
+synthesis as well, because they have no scan twin, but that is a choice of the flow and not part of
+the list.
+
+``scripts/vt_report`` reads ``cells.tsv`` and counts banned instances (a small buffer or inverter on a
+clock net counts as one) and the Vt mix of a netlist. On the final netlists it finds no banned cell at
+either level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Instances
+     - RVT
+     - LVT
+     - SLVT
+     - Banned
+   * - slice, ECO database
+     - 6,884
+     - 40.3%
+     - 59.7%
+     - 0
+     - 0
+   * - top, run 7
+     - 45,660
+     - 53.6%
+     - 46.4%
+     - 2 cells
+     - 0
+
+Estimates and what was not run
+------------------------------
+
+The kit's SRAM Liberty views are typical only. The slow and fast timing of each SRAM arc is therefore
+the typical one with a 10% derate in place of 5%, so slack on SRAM paths, hold at the SRAM pins and
+the SRAMs' share of the power are estimates. Each slice copy's power is that of ``u_slice_0``, so the IR
+drop of the other three copies rests on its activity.
+
+These were not run: flat timing in shift mode and at the typical corner, crosstalk, dynamic IR drop,
+current density (sign-off writes the currents but does not judge them), an IR analysis of both levels
+in one grid, and any timing with the chip's clock source, whose jitter and source latency the
+engine covers only with its 35 ps setup and 8 ps hold uncertainty.

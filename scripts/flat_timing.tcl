@@ -40,9 +40,15 @@ if {[llength $slices] != 4} {
 }
 
 # Parasitics: the top's own nets, then each slice copy under its instance
+# A warning here means the SPEF names pins that the netlist lacks, so it belongs to another layout.
 proc read_parasitics {file args} {
-    if {[catch {read_spef {*}$args [need $file]} message]} {
-        puts "FLAT $::corner FAIL: $file not read: $message"
+    need $file
+    sta::redirect_string_begin
+    set failed [catch {read_spef {*}$args $file} message]
+    set warnings [lsearch -all -inline [split [sta::redirect_string_end] "\n"] *Warning*]
+    if {$failed || [llength $warnings]} {
+        puts [join [lrange $warnings 0 4] "\n"]
+        puts "FLAT $::corner FAIL: $file not read: [expr {$failed ? $message : "[llength $warnings] warnings"}]"
         exit 1
     }
 }
@@ -110,6 +116,77 @@ if {[llength $missing]} {
 # Setup and hold
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+
+# Clock insertion delay and skew by level
+# Each clock pin counts with the midpoint of its early and late arrival from the clock port, less the
+# time of its active edge. Every group that the design has must find its pins, so that a renamed
+# instance or a broken tree stops the run instead of printing an empty figure.
+set sram_cells {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
+set groups [concat top $slices all srams_top srams_slices]
+set expected [dict create clk $groups ctl_clk top]
+dict for {clock_name needed} $expected {
+    set clock [get_clocks -quiet $clock_name]
+    if {$clock eq ""} {
+        puts "FLAT $corner FAIL: no clock $clock_name"
+        exit 1
+    }
+    set waveform [$clock waveform]
+    set latencies [dict create]
+    foreach edge {rise fall} edge_time $waveform {
+        foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+            set early [get_property $pin arrival_min_$edge]
+            set late [get_property $pin arrival_max_$edge]
+            if {$early eq "" || $late eq ""} {
+                puts "FLAT $corner FAIL: no $clock_name arrival at [get_full_name $pin]"
+                exit 1
+            }
+            set latency [expr {[sta::time_ui_sta [expr {($early + $late) / 2.0}]] - $edge_time}]
+            set instance [get_cells -of_objects $pin]
+            set level [lindex [split [get_full_name $instance] /] 0]
+            set level [expr {$level in $slices ? $level : "top"}]
+            if {[get_property $instance ref_name] in $sram_cells} {
+                dict lappend latencies [expr {$level eq "top" ? "srams_top" : "srams_slices"}] $latency
+            } else {
+                dict lappend latencies $level $latency
+                if {"all" in $needed} {
+                    dict lappend latencies all $latency
+                }
+            }
+        }
+    }
+    foreach group $groups {
+        if {![dict exists $latencies $group]} {
+            if {$group in $needed} {
+                puts "FLAT $corner FAIL: no $clock_name clock pins in group $group"
+                exit 1
+            }
+            continue
+        }
+        set values [dict get $latencies $group]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "FLAT %s latency %s %s min %.4f max %.4f mean %.4f skew %.4f pins %d" $corner $clock_name \
+            $group [expr {$low * 1e9}] [expr {$high * 1e9}] [expr {$mean * 1e9}] [expr {($high - $low) * 1e9}] [llength $values]]
+    }
+}
+
+# Transfers between the clocks
+# Their slack is what a phase error between clk and ctl_clk at the ports may take.
+foreach {from to} {clk ctl_clk ctl_clk clk} {
+    set worst {}
+    foreach delay {max min} {
+        set path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay]
+        if {$path eq ""} {
+            puts "FLAT $corner FAIL: no $delay path from $from to $to"
+            exit 1
+        }
+        lappend worst [expr {[sta::time_ui_sta [get_property [lindex $path 0] slack]] * 1e12}]
+    }
+    puts [format "FLAT %s crossing %s to %s setup %.1f ps hold %.1f ps" $corner $from $to {*}$worst]
+}
+
+# Slack
 set setup_wns [sta::worst_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
 set setup_tns [sta::total_negative_slack_cmd max]
