@@ -282,3 +282,4 @@ help:
 	@echo "make flat-timing           flat timing of both levels from their signoff runs"
 
 include mk/checks.mk
+include mk/handoff.mk

@@ -72,6 +72,7 @@
    "+test=peak",
    "+test=latency",
    "+test=combiner",
+   "+test=hotspot",
    "+test=chunks",
    "+test=format",
    "+test=malformed",

@@ -23,10 +23,11 @@ First review
        cycles ahead of slices 0 and 2, about 27 rows are open against a combiner of 8, and responses
        are lost.
      - high
-     - A row lives in combiner slot tag mod ``COMBINER_ROWS`` (8), and the expander opens it only while
+     - A row lives in combiner slot tag mod ``COMBINER_ROWS`` (16), and the expander opens it only while
        that slot is free and fewer than 62 of the 64 macro rows are in use, so every response finds
        its row and each row is written once.
-     - ``+test=combiner``; ``+test=workload`` at the frozen combiner size
+     - ``+test=combiner``; ``+test=workload`` at 16 rows and depth 48 (3.813 leaves a cycle, bench on
+       commit ``4f973d1``)
    * - R2
      - ``sel_tvalid`` and ``fill_valid`` rise together on an idle engine, both beats are taken, and each
        port then waits for the other.
@@ -121,9 +122,13 @@ Second review
      - The top's IR-drop analysis leaves out the four slices' 56 mW of SRAM power and their logic, so the
        top can pass its 2.0% while the real drop is larger.
      - medium
-     - Sign-off charges each hardened slice with the power of its own sign-off run by default. The top's
-       sign-off report is checked to include the four slices.
-     - top sign-off run, ``power`` and ``ir``
+     - Sign-off charges each hardened slice with the power of its own sign-off run by default. In the
+       top's whole sign-off run on run 7 the power check notes that each ``gather_slice`` counts with the
+       23.5 mW of its own run, and the IR analysis carries 23.5 mW on each of ``u_slice_0`` to
+       ``u_slice_3`` (94.0 of the 148.9 mW it spreads over the grid). The top's drop of 1.47% on VDD
+       and 1.61% on VSS (against 2.0%) therefore includes all four slices. The drop inside a slice is
+       the slice's own share (specification, Power).
+     - top sign-off run 7, ``power`` and ``ir``; the slice's ``ir`` on its ECO database
    * - S4
      - A column writer that takes the whole last-level offsets packet before it raises ``val_tready``
        hangs the engine once the reorder buffer fills, and so does the reverse order.
@@ -137,3 +142,63 @@ Second review
      - Not applicable to this design. ``CLEAR`` is a one-cycle ``ctl_clk`` level that ``clk`` logic
        samples, its action is idempotent, and no toggle crosses between the clocks.
      - ``+test=resets`` (each reset alone after a clear)
+
+Reading of the landed design
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - With 8 combiner rows at most 32 value requests are outstanding in the whole engine, so entries
+       33 to 48 of every slice's 48-entry request queue can never be occupied and the credit reserve of
+       8 never acts. A third of each queue is area with no function, and the throughput figure does not
+       exercise the frozen depth.
+     - medium
+     - ``COMBINER_ROWS`` back to 16, as planned, so that up to 64 requests can be outstanding and one
+       slice can fill its queue under bank conflicts. The depth stays 48 and the slice RTL is unchanged.
+       The first hotspot run then peaked at 44 entries: the crossbar's credit reserve of 8 assumed four
+       requests a slice in each of the two stages ahead of the count, where the expander can send at
+       most two. The reserve is now 4, with an assertion on the two-request bound in the crossbar.
+     - ``+test=hotspot`` (leaves of many rows in one slice, queue occupancy counted at the slice ports);
+       ``+test=workload``
+
+Known weaknesses
+----------------
+
+These are faults that cost area or margin but no function. They stay in this release and are listed
+so that a later revision can take them up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Case
+     - Severity
+     - Reason for no fix, and estimate
+     - Covered by
+   * - W1
+     - ``slice_request_queue`` takes up to four value requests a cycle, but the expander sends a slice
+       at most one leaf from each of its two ranges, so at most two arrive. The logic for a third and
+       fourth arrival (ranks, bank buses, entry writes, write pointer) serves no reachable case, and the
+       top's mutants that break only those terms of the write pointer and of ``arrivals_select``
+       survive.
+     - low
+     - None in this release, because the slice RTL stays frozen. Limiting the queue to two arrivals is a
+       candidate for area recovery after the release. In a scratch copy at commit ``4f973d1``, the
+       flow's synthesis of the slice with the first two valid lanes taken after the input register
+       gives 5,340 cells and 916.3 um\ :sup:`2` of standard cells, against 5,594 cells and
+       926.4 um\ :sup:`2` for the frozen RTL (926.1 um\ :sup:`2` in the slice's own synthesis). That
+       is 254 cells and 10 um\ :sup:`2` (1.1%) less. Packing the two requests ahead of the input
+       register as well removes 64 flip-flops more, for 5,309 cells and 900.2 um\ :sup:`2` (285 cells
+       and 26 um\ :sup:`2`, 2.8% less). The slice outline is fixed, so the gain is utilization
+       headroom, not a smaller die.
+     - All 11 bench runs pass on the first variant, with 3.813 leaves a cycle as on the frozen RTL.
+       Synthesis only: neither variant was placed or signed off.

@@ -382,6 +382,114 @@ either level:
      - 2 cells
      - 0
 
+Hand-off views
+--------------
+
+Chip integration receives both levels of the engine: the gather slice, which it needs for the
+engine's own layout and for flat timing, and the engine, which it places eight times on the die
+without its insides. ``make handoff`` collects the views of both levels after ``make signoff`` has run.
+It reruns no stage of the flow and takes each level's signed-off layout as it is, with the parasitics
+that sign-off extracted from it. Each level's views are written to ``build/handoff/LEVEL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - The signed-off layout. The engine's GDS contains the four slices. The kit's SRAM macros have
+       an abstract only, so their cells are empty.
+   * - ``LEVEL.v``
+     - Logic netlist: logic, clock and buffer cells, tie cells and macros. It is the same netlist
+       that the flow and sign-off wrote from the database.
+   * - ``LEVEL_physical.v``
+     - Every instance of the database, with the fill, decap and tap cells, and the supply
+       connections of every cell.
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Sign-off's extraction for each corner.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of functional and shift mode, as the project writes them.
+   * - ``LEVEL_MODE_CORNER_resolved.sdc``
+     - The same constraints as sign-off read them at each corner (SS, TT, FF), written back by its
+       timing session, with every port budget resolved to a fixed value and reference pin.
+   * - ``LEVEL.lef``
+     - Abstract of the routed level.
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - Timing model at each corner (estimates, see below).
+   * - ``MANIFEST``
+     - Size and SHA-1 of every file, the commit, the layout and the sign-off run with its verdict.
+
+The tie cells stay in the logic netlist because they drive nets. Without them the constant inputs
+of the macros and registers would be left floating.
+
+Sign-off extracts each level once, with the kit's single set of extraction rules, so its three SPEF
+files have the same content. The SDC files call ``at_mean_arrival`` to set the port budgets against
+the mean clock arrival at the registers. The procedure comes from the sign-off command's SDC helper,
+which the files source from ``SIGNOFF_SDC_HELPER``, so that helper must be present when they are read.
+The resolved files need no helper and can be read by any SDC reader.
+
+The corners are named as in sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Model
+     - SPEF
+     - Standard-cell libraries
+   * - slow
+     - SS
+     - ASAP7 SS NLDM, LVT, RVT and SLVT
+   * - fast
+     - FF
+     - ASAP7 FF NLDM, LVT, RVT and SLVT
+   * - typical
+     - TT
+     - ASAP7 TT NLDM, LVT, RVT and SLVT
+
+The slice's abstract and models are the ones that ``make views-gather_slice`` wrote from its ECO
+database and that the engine was built and signed off with. They are copied, not rebuilt.
+
+The engine's abstract is written from the routed top with every occupied layer blocked, as for the
+slice. In the engine's database the notch for the decompressor is kept clear by obstructions on
+every layer, and a plain abstract would block it as well. We take those obstructions out before the
+abstract is written and cut the notch (212.004 to 326.16 um in x, 113.4 to 189.0 um in y) out of
+the blockages, so that the decompressor can be placed in it. The fill pins (M4 and M5) end on the
+notch's west and south edges and are reached from inside it. The supply pins are the M9 straps, and
+the abstract allows mirroring in x and y.
+
+Each of the engine's timing models is written in an OpenROAD session of its own, with only that
+corner's libraries loaded: the standard cells, the slice's model at the same corner and the kit's
+views of ``fakeram_256x64`` and ``fakeregfile_64x64``. With several corners loaded, the fast model
+would get the slow corner's clock-to-output and hide hold misses at the chip level. The session
+reads the routed database, sign-off's SPEF of the corner and the functional constraints. Two lines
+are taken out of these constraints. The ``set_driving_cell`` is removed, because the model writer
+would count the clock port's driver into every arc. The setup exception on ``scan_en``, which only
+the flow's own sessions use, is also removed, so that the model keeps the setup arc that shift mode
+is timed with. The clocks are propagated, so the models contain the engine's clock insertion delay.
+
+Note that ``scan_en`` reaches the slices late. In the models of run 7 its setup time to ``clk`` is
+3.93 ns at the slow corner, 2.86 ns at typical and 2.29 ns at fast. The 10 ns shift period covers
+this, but ``scan_en`` cannot be switched at the functional clock rate.
+
+Every Liberty file of both levels is an estimate. The kit has typical views only for its SRAM macros
+(``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_256x32`` in the slice, ``fakeram_256x64`` and
+``fakeregfile_64x64`` in the top), and the same typical view is used at the slow and fast corners.
+The manifest of each level says so in its header.
+
+Before anything is written, ``make handoff`` checks that every input is present and that the GDS
+and database of each level, and the slice's views, are exactly the files that sign-off judged (their
+SHA-256 must be among the inputs of the sign-off report). It then checks that the logic netlist
+written from the database is the signed-off netlist, and that every model of the engine has its
+setup arc on ``scan_en``. A level's folder is first built as ``LEVEL.partial`` and only renamed when
+every step has passed, and an earlier folder is removed at the start, so a failed run leaves no
+``build/handoff/LEVEL``. The layout and sign-off folders are set by ``SLICE_HANDOFF_RESULTS``,
+``ENGINE_HANDOFF_RESULTS``, ``SLICE_HANDOFF_SIGNOFF`` and ``ENGINE_HANDOFF_SIGNOFF``. For example,
+the hand-off of the top's ECO variant is made with
+``make handoff ENGINE_HANDOFF_RESULTS=build/gather_engine/results/asap7/gather_engine/eco``, once
+sign-off has judged that database.
+
 Estimates and what was not run
 ------------------------------
 

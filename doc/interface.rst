@@ -318,6 +318,31 @@ too once the engine's buffers fill, but a writer that waits for the end of one s
 it accepts the other stream can deadlock the engine. The order of beats between the two streams is
 not specified.
 
+Latency
+-------
+
+The engine has a fixed latency for a job that meets nothing else on its way, which is what a column
+writer can count on when it sizes its own buffers. The job must arrive on an idle engine with the chunk
+loaded and ``ENABLE`` set, and both output streams must be ready. Cycles count on ``clk`` from the
+cycle in which the job's ``sel_tlast`` beat is accepted to the first cycle in which the stream's
+``tvalid`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - First offset beat
+     - First value beat
+   * - One row, one offset level, one leaf in any slice
+     - 25
+     - 37
+   * - One row, three offset levels of one element each, one leaf
+     - 25
+     - 72
+
+Other traffic, a bank conflict or a stream held off can make them later. Beyond the first
+beats, the streams are not specified cycle by cycle.
+
 Registers
 ---------
 

@@ -116,8 +116,12 @@ request queue, and the slice's arbiter grants the value bank one request every c
 waiting. Each value request carries its reorder row tag (6 bits) and its lane in the row (2 bits), so
 the slice may serve its queue in any order. The request crossbar counts the free queue entries of
 each slice, starting at ``REQUEST_QUEUE_DEPTH`` (48). The expander's decision and its register can
-hold eight requests that the count does not show yet, so the expander issues value requests only
-while every slice has at least 8 credits.
+hold requests that the count does not show yet. A group of four leaves spans at most two ranges, and
+the leaves of one range in a group fall in four different slices, so each of the two stages holds at
+most two requests for one slice, four in all. The expander therefore issues value requests only while
+every slice has at least 4 credits, and a slice's queue can fill to exactly its depth. The reserve
+was 8 at first, sized for four requests a slice in each stage, and the top four entries of every
+queue were then never used (``+test=hotspot`` peaked at 44).
 
 The offset lane has priority on the validity bank. Each lane keeps the last validity word that it read
 (32 bits, that is 32 consecutive local elements), so the lanes meet on the validity bank about once
@@ -152,19 +156,23 @@ Reorder rows
 
 Each value request carries the tag of its output row, which is also the row's address in the 64-row
 reorder macros. While a row is open it lives in combiner slot ``tag mod C``, where ``C`` is
-``COMBINER_ROWS`` (8). The combiner writes a row to the macros once the expander has closed it and
+``COMBINER_ROWS`` (16). The combiner writes a row to the macros once the expander has closed it and
 every lane that was requested has answered, oldest first, and the slot is then free again. The
 expander opens a new row only while the row's slot is free and fewer than 62 of the 64 macro rows are
 in use. The limit is 62 and not 64 because two opens can be on their way past the count, the one in
-the expander's register and the one being decided. For example, tag 13 opens in slot 5 only after tag
+the expander's register and the one being decided. For example, tag 21 opens in slot 5 only after tag
 5 has been written, and after tag 63 the tags wrap, so tag 0 opens again only after row 0 has been
 read. The rows are read in tag order while the output packer's row FIFO has room.
 
-``C`` sets how far the slices may drift apart before the expander stalls. The workload run
-(``+test=workload`` in ``signoff run signoff/gather_engine.toml --only lock,design,bench``) gives
-3.766 leaves a cycle with ``C`` = 8, against 3.813 with 16 at commit ``229c3d7``. The combiner then
-synthesizes to 8,178 cells in the flow's synthesis (``make synth-gather_engine``), against 16,361
-with 16 in the first synthesis, so ``C`` is 8.
+``C`` sets how far the slices may drift apart before the expander stalls, and it bounds the value
+requests in flight at 4 ``C``. With ``C`` = 16 up to 64 can be outstanding, more than the 48 entries of
+one slice's request queue, so when the leaves of many rows fall in one slice its queue fills and the
+credit reserve stops the expander (``+test=hotspot``). With ``C`` = 8 at most 32 were outstanding,
+entries 33 to 48 of every queue could never be used, and the reserve never acted, so ``C`` is 16 and
+the queue depth stays 48. The workload run (``+test=workload`` in ``signoff run
+signoff/gather_engine.toml --only lock,design,bench``) gives 3.813 leaves a cycle at ``C`` = 16 on
+commit ``4f973d1``, against 3.766 at 8. The combiner synthesizes to 16,366 cells at 16 rows
+(``make synth-gather_engine`` on the same commit), against 8,178 at 8.
 
 Chunk release
 -------------
@@ -189,8 +197,9 @@ which gives 91.1 / 26.6 = 3.43 leaves a cycle before conflicts. A job also pays 
 level hand-overs and drain. A full chunk holds 4,096 values, about 44 top-level rows of this column,
 so a job of about 22 rows would give about 3.2 leaves a cycle if its passes ran one after the other.
 They do not, because the offset side starts the next job's level 0 and level 1 while the value side
-is still issuing the previous job's leaves. The workload run (12 jobs, 25,761 leaves in 6,840 cycles)
-measures 3.766 leaves a cycle. The target is 3.0.
+is still issuing the previous job's leaves. The workload run (12 jobs, 25,761 leaves in 6,756 cycles)
+measures 3.813 leaves a cycle with ``REQUEST_QUEUE_DEPTH`` 48 and ``COMBINER_ROWS`` 16 (bench on commit
+``4f973d1``). The target is 3.0.
 
 Memories
 --------
@@ -350,9 +359,11 @@ then set to 48, the top of the accepted range of 16 to 48 and the nearest to the
 slice synthesizes to 5,600 cells with 2,133 flip-flops, about 6,700 as placed with taps. The top's own
 logic came out larger than planned, at about 59,000 cells in the first synthesis, most of it in flip-flop
 storage: the reorder combiner (16 open rows of four lanes), the output packer's beat FIFO and the input
-FIFO. With the combiner at 8 rows and the smaller FIFOs of the current RTL the top synthesizes to
-43,552 cells, under the size limit of 1.5 x 32,000. The planned sizes are corrected to these counts,
-and the floorplan is sized from them. No logic was added to reach a size, and no function was cut.
+FIFO. With the smaller FIFOs of the current RTL and the combiner at its
+16 rows, the top synthesizes to 51,717 cells, under the size limit of 1.5 x 64,000. The planned size of
+the top's own logic is corrected to about 52,000 cells, and the floorplan is sized from it. For a
+while the combiner had 8 rows (43,552 cells) to meet a limit that rested on the sheet's 16,000, which
+left a third of every request queue unusable (see `Reorder rows`_). No logic was added to reach a size, and no function was cut.
 
 .. list-table:: Synthesis of the top (cells, including buffers)
    :header-rows: 1
@@ -360,39 +371,51 @@ and the floorplan is sized from them. No logic was added to reach a size, and no
    * - Unit
      - First synthesis
      - ``C`` = 8
+     - ``C`` = 16
    * - ``reorder_buffer`` (combiner)
      - 16,940 (16,361)
      - 8,763 (8,178)
+     - 16,951 (16,366)
    * - ``output_packer`` (beat FIFO)
      - 18,859 (11,925)
      - 12,959 (6,030)
+     - 13,009 (6,030)
    * - ``offset_builder``
      - 6,050
      - 6,219
+     - 6,203
    * - ``level_sequencer`` (input FIFO)
      - 6,117 (3,380)
+     - 4,503 (1,764)
      - 4,503 (1,764)
    * - ``range_expander``
      - 6,858
      - 6,894
+     - 6,855
    * - ``request_crossbar``
      - 1,302
      - 1,315
+     - 1,297
    * - ``control_registers``
+     - 1,283
      - 1,283
      - 1,283
    * - ``fill_router``
      - 907
      - 907
+     - 907
    * - ``response_crossbar``
+     - 630
      - 630
      - 630
    * - top
      - 58,965
      - 43,552
+     - 51,717
 
-The second column is the flow's synthesis (``make synth-gather_engine``) of the RTL with ``C`` = 8,
-an input FIFO of two beats and an output beat FIFO of eight.
+The last two columns are the flow's synthesis (``make synth-gather_engine``) of the RTL with an input
+FIFO of two beats and an output beat FIFO of eight, with ``C`` = 8 as the RTL stood before the
+combiner went back to 16 rows, and with ``C`` = 16 at commit ``4f973d1``.
 
 Floorplan
 ---------
@@ -430,11 +453,17 @@ Power
 -----
 
 The slices route signals and supplies on M1 to M6, with M1 and M2 rails, M5 and M6 straps, and supply
-pins on M6. At the top, M8 and M9 carry power and feed the slices' M6 through M7. Static IR drop is
-shared between the levels as 2.0% for the top and 1.0% for a slice, which adds up to the sheet's 3% per
-rail. The top's analysis charges each slice with the power of its own sign-off run, which includes its
-14 mW of SRAM power. SRAM power is 7 mW for a 256x128, 4 mW for a 256x64 and 3 mW for a 256x32 or a
-64x64 1R1W macro.
+pins on M6. At the top, M8 and M9 carry power and feed the slices' M6 through M7. SRAM power is 7 mW
+for a 256x128, 4 mW for a 256x64 and 3 mW for a 256x32 or a 64x64 1R1W macro.
+
+A slice cell sees the drop of the top's grid down to the slice's M6 pins plus the drop of the slice's
+own grid, so the two levels share the sheet's 3% of static IR drop per rail. The top's grid gets 2.0%
+and a slice's grid 1.0%. Each level is analysed with ideal supplies at its own feed points. The top's
+analysis charges each slice instance with the power of the slice's own sign-off run (23.5 mW, which
+includes the 14 mW set for its banks) on its supply pins, so the top's figure includes the current of
+all four slices but not the drop inside them. The whole sign-off runs give 0.34% on VDD and 0.35% on
+VSS for the slice (ECO database) and 1.47% on VDD and 1.61% on VSS for the top (run 7, worst at the
+reorder buffer macros). Added up, a slice cell sees at most about 1.8% on VDD and 2.0% on VSS.
 
 Cell list
 ---------
@@ -497,3 +526,8 @@ the same next state as the queue's write register, synthesis had already merged 
 sign-off's comparison of the layout with the RTL could not pair them. Its enable is now its write,
 which is the logic that the layout already holds, so the layout was not rebuilt and the comparison
 proves it against this RTL.
+
+The combiner then went back from 8 to 16 rows (review finding R11, see `Reorder rows`_). This changes
+the top's logic and its size, so it was not made as an ECO. The freeze moved to commit ``4f973d1``,
+which carries it, and both levels are rebuilt from that commit by ``make signoff``. The slice's RTL
+is unchanged by it.

@@ -35,8 +35,10 @@ module request_crossbar (
 
   localparam int CREDIT_WIDTH = $clog2(gather_pkg::REQUEST_QUEUE_DEPTH + 1);
 
-  // The expander's decision and its register both lie ahead of the count, eight requests at most.
-  localparam int CREDIT_RESERVE = 8;
+  // The expander's decision and its register both lie ahead of the count. Each holds at most two
+  // requests for one slice, one from each of the two ranges that a group can span, so four credits
+  // cover them and the queue can fill to its depth.
+  localparam int CREDIT_RESERVE = 4;
 
   logic [3:0][CREDIT_WIDTH-1:0] credit;
   logic [3:0][CREDIT_WIDTH-1:0] credit_next;
@@ -75,6 +77,21 @@ module request_crossbar (
       val_req_index[slice] <= lane_index;
       val_req_vindex[slice] <= lane_vindex;
       val_req_tag[slice] <= lane_tag;
+    end
+  end
+
+  // The reserve rests on at most two requests a slice in a cycle.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
+      for (int slice = 0; slice < 4; slice++)
+        assert (issued[slice] <= 3'd2);
     end
   end
 

@@ -1357,6 +1357,48 @@ module gather_engine_tb;
     expect_idle_status(1'b0, "one slice");
   endtask
 
+  // Value requests steered to one slice at a time, which fill its request queue up to the credit reserve
+  task automatic test_hotspot();
+    chunk_image chunk = new();
+    column_config column = new();
+    row_list_t rows;
+    int unsigned position;
+    longint start;
+
+    // Row r has one level-1 element and one leaf, both numbered r, so its leaf is in slice r mod 4
+    column_builder::scramble(chunk, random);
+    column.levels = 2;
+    column.offset_base = '{0, 1024, 0, 0};
+    column.count = '{1000, 1000, 0, 0};
+    column.valid_base = '{0, 1024, 0, 0};
+    column.value_base = 0;
+    column.leaf_count = 1000;
+    column.leaf_valid_base = 2048;
+    for (int index = 0; index <= 1000; index++) begin
+      chunk.offsets[index] = index;
+      chunk.offsets[1024 + index] = index;
+    end
+    program_column(column);
+    load_chunk(chunk, column_plan(column));
+
+    // Rows alternate between two groups 512 apart, so both lanes miss their validity word at every
+    // access. The offset lane goes first and slows the value lane while the expander keeps sending.
+    for (int slice = 0; slice < 4; slice++) begin
+      rows.delete();
+      for (int pair = 0; pair < 360; pair++) begin
+        position = slice + 4 * random.below(125);
+        rows.push_back(position);
+        rows.push_back(position + 512);
+      end
+      start = cycle;
+      submit_job(chunk, column, rows, slice == 3);
+      wait_jobs_done($sformatf("hotspot on slice %0d", slice));
+      $display("hotspot on slice %0d: %0d leaves in %0d cycles", slice, rows.size(), cycle - start);
+    end
+    expect_counters("hotspot");
+    expect_idle_status(1'b0, "hotspot");
+  endtask
+
   // Column of two levels for the ownership run
   function automatic column_config ownership_column(chunk_image chunk);
     column_config column = new();
@@ -2427,6 +2469,7 @@ module gather_engine_tb;
       "peak": test_peak();
       "latency": test_latency();
       "combiner": test_combiner();
+      "hotspot": test_hotspot();
       "chunks": begin
         if (part("ownership"))
           test_ownership();
