@@ -137,6 +137,57 @@ set bank_edit {
 }
 eco_round bank_clock $bank_edit
 
+# Registers on the tree's trunk
+# The tree builder can leave a few registers on an upper-level net of the register tree, whose wire is
+# long: in one build 12 of them sat on clknet_1_1__leaf_clk_regs and read 69.5 ps of clock slew at the
+# typical corner (limit 60). Each such group goes behind a buffer of its own at its centre.
+set trunk_slew_limit 55.0
+set trunk_edit {
+    set index 0
+    foreach net [[flow_block] getNets] {
+        set name [$net getName]
+        if {![string match clknet_* $name] || [string match clknet_leaf_* $name]} continue
+        set loads {}
+        set worst 0.0
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + [flow_um $x]}]
+            set sum_y [expr {$sum_y + [flow_um $y]}]
+            lappend loads $pin
+        }
+        if {[llength $loads] == 0 || $worst <= $::trunk_slew_limit} continue
+        set count [llength $loads]
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] -load_pins $loads \
+            -location [list $x $y] -buffer_name trunk_clock_buffer_$index -net_name trunk_clock_$index
+        utl::info FLW 944 [format "Trunk %s: %d register pins at %.1f ps behind a buffer at (%.1f, %.1f)." \
+            $name $count $worst $x $y]
+        incr index
+    }
+}
+set trunk_over 0
+foreach net [get_nets -quiet clknet_*] {
+    if {[string match clknet_leaf_* [get_full_name $net]]} continue
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {[get_property $pin slew_max_rise] > $trunk_slew_limit} {
+            incr trunk_over
+        }
+    }
+}
+utl::info FLW 945 "$trunk_over register clock pins on trunk nets over $trunk_slew_limit ps."
+if {$trunk_over > 0} {
+    eco_round trunk_clock $trunk_edit
+}
+
 # Hold margin
 # Flat timing across the hierarchy reads hold inside a block a few picoseconds worse than the block
 # alone, so hold is repaired to the flow's margin against the routed parasitics.
