@@ -21,7 +21,7 @@ bench-ci:
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: model bench-ci reset-xcheck request-latency flow-ci early-ci
+ci: model bench-ci reset-xcheck request-latency queue-fill flow-ci early-ci
 
 # Four-state reset check on the RTL, and its bad case, which must fail with exit 1
 .PHONY: reset-xcheck
@@ -35,6 +35,13 @@ reset-xcheck:
 request-latency:
 	scripts/request_latency --out build/request_latency
 	scripts/request_latency --out build/request_latency/case --replace tests/cases/request_latency_slice3_repeater.sv; test $$? -eq 1
+
+# Request queue of every slice filled to its depth of 48 and never over in the hotspot run, and its
+# bad case, which must fail with exit 1
+.PHONY: queue-fill
+queue-fill:
+	scripts/queue_fill --out build/queue_fill
+	scripts/queue_fill --out build/queue_fill/case --replace tests/cases/queue_fill_extra_credit.sv; test $$? -eq 1
 
 # Every level to GDS, the sign-off command on each, and the project's own scripts. Steps that do not
 # wait on each other run side by side, each as its own make with its log in build/logs/signoff: the
@@ -50,7 +57,8 @@ signoff:
 	$(SUBMAKE) slice-views
 	scripts/side_by_side $(SIGNOFF_LOGS)/slice "$(SUBMAKE) final-gather_engine" \
 	    "$(SUBMAKE) signoff-run-gather_slice SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)" "$(SUBMAKE) scan-gather_slice" \
-	    "$(SUBMAKE) vt-final-gather_slice" "$(SUBMAKE) reset-xcheck" "$(SUBMAKE) request-latency"
+	    "$(SUBMAKE) vt-final-gather_slice" "$(SUBMAKE) reset-xcheck" "$(SUBMAKE) request-latency" \
+	    "$(SUBMAKE) queue-fill"
 	scripts/side_by_side $(SIGNOFF_LOGS)/engine "$(SUBMAKE) signoff-run-gather_engine SIGNOFF_JOBS=$(SIGNOFF_JOBS)" \
 	    "$(SUBMAKE) scan-gather_engine" "$(SUBMAKE) vt-final-gather_engine"
 	$(SUBMAKE) flat-timing

@@ -1170,6 +1170,8 @@ module gather_engine_tb;
   // Cycles from the accepted tlast beat of a job on an idle engine to its first output beats
   task automatic measure_latency(chunk_image chunk, column_config column, int unsigned rows [$], string what,
                                  output int unsigned offset_latency, output int unsigned value_latency);
+    expect_register(REGISTER_CONTROL, 32'h1, {what, ": ENABLE before the job"});
+    expect_status(32'h8, 32'h1C, {what, ": idle engine with the chunk loaded"});
     latency_armed = 1'b1;
     job_accept_cycle = -1;
     first_offset_valid_cycle = -1;
@@ -1177,6 +1179,9 @@ module gather_engine_tb;
     submit_job(chunk, column, rows);
     wait_jobs_done(what);
     latency_armed = 1'b0;
+    if (job_accept_cycle < 0 || first_offset_valid_cycle < job_accept_cycle || first_value_valid_cycle < job_accept_cycle)
+      fail($sformatf("latency %s: tlast accepted at cycle %0d, first offset beat at %0d, first value beat at %0d",
+                     what, job_accept_cycle, first_offset_valid_cycle, first_value_valid_cycle));
     offset_latency = first_offset_valid_cycle - job_accept_cycle;
     value_latency = first_value_valid_cycle - job_accept_cycle;
     $display("latency %s: %0d cycles to the first offset beat, %0d to the first value beat", what,
@@ -1184,14 +1189,28 @@ module gather_engine_tb;
     wait_cycles(20);
   endtask
 
+  // Latency table of the interface, in clk cycles
+  localparam int unsigned FIRST_OFFSET_LATENCY = 25;
+  localparam int unsigned FIRST_VALUE_LATENCY = 37;
+  localparam int unsigned DEEP_FIRST_OFFSET_LATENCY = 25;
+  localparam int unsigned DEEP_FIRST_VALUE_LATENCY = 72;
+
+  function automatic void expect_latency(string what, int unsigned offset_latency, int unsigned value_latency,
+                                         int unsigned offset_expected, int unsigned value_expected);
+    if (offset_latency != offset_expected || value_latency != value_expected)
+      fail($sformatf("latency %s: %0d and %0d cycles to the first offset and value beats, the interface gives %0d and %0d",
+                     what, offset_latency, value_latency, offset_expected, value_expected));
+  endfunction
+
   // Latency from the ports: one leaf in each slice, then one element on each of three levels
   task automatic test_latency();
     chunk_image chunk = new();
     column_config probe = new();
     column_config deep = new();
     fill_plan plan = new();
-    int unsigned offset_latency;
-    int unsigned value_latency;
+    int unsigned offset_latency [4];
+    int unsigned value_latency [4];
+    int unsigned worst_offset_latency;
     int unsigned worst_value_latency;
     int unsigned deep_offset_latency;
     int unsigned deep_value_latency;
@@ -1218,17 +1237,28 @@ module gather_engine_tb;
 
     program_column(probe);
     load_chunk(chunk, plan);
+    worst_offset_latency = 0;
     worst_value_latency = 0;
     for (int slice = 0; slice < 4; slice++) begin
-      measure_latency(chunk, probe, '{slice}, $sformatf("one leaf in slice %0d", slice), offset_latency, value_latency);
-      if (value_latency > worst_value_latency)
-        worst_value_latency = value_latency;
+      measure_latency(chunk, probe, '{slice}, $sformatf("one leaf in slice %0d", slice), offset_latency[slice],
+                      value_latency[slice]);
+      if (offset_latency[slice] > worst_offset_latency)
+        worst_offset_latency = offset_latency[slice];
+      if (value_latency[slice] > worst_value_latency)
+        worst_value_latency = value_latency[slice];
     end
     program_column(deep);
     measure_latency(chunk, deep, '{0}, "three levels", deep_offset_latency, deep_value_latency);
-    $display("FIGURE offset_latency_cycles %0d", offset_latency);
+    $display("FIGURE offset_latency_cycles %0d", worst_offset_latency);
     $display("FIGURE value_latency_cycles %0d", worst_value_latency);
     $display("FIGURE deep_value_latency_cycles %0d", deep_value_latency);
+
+    for (int slice = 0; slice < 4; slice++)
+      expect_latency($sformatf("one leaf in slice %0d", slice), offset_latency[slice], value_latency[slice],
+                     FIRST_OFFSET_LATENCY, FIRST_VALUE_LATENCY);
+    expect_latency("three levels", deep_offset_latency, deep_value_latency, DEEP_FIRST_OFFSET_LATENCY,
+                   DEEP_FIRST_VALUE_LATENCY);
+
     submit_job(chunk, deep, '{0}, 1'b1);
     wait_jobs_done("latency");
     expect_counters("latency");
@@ -1357,43 +1387,59 @@ module gather_engine_tb;
     expect_idle_status(1'b0, "one slice");
   endtask
 
-  // Value requests steered to one slice at a time, which fill its request queue up to the credit reserve
+  // Value requests steered to one slice at a time, which fill its request queue to its depth
   task automatic test_hotspot();
     chunk_image chunk = new();
     column_config column = new();
     row_list_t rows;
-    int unsigned position;
+    int unsigned word;
+    int unsigned leaves;
     longint start;
 
-    // Row r has one level-1 element and one leaf, both numbered r, so its leaf is in slice r mod 4
+    // Rows 0 to 511 have one level-1 element and one leaf, both numbered as the row, so the leaf of
+    // row r is in slice r mod 4. Rows 512 to 1015 have no elements.
     column_builder::scramble(chunk, random);
     column.levels = 2;
     column.offset_base = '{0, 1024, 0, 0};
-    column.count = '{1000, 1000, 0, 0};
+    column.count = '{1016, 512, 0, 0};
     column.valid_base = '{0, 1024, 0, 0};
     column.value_base = 0;
-    column.leaf_count = 1000;
+    column.leaf_count = 512;
     column.leaf_valid_base = 2048;
-    for (int index = 0; index <= 1000; index++) begin
-      chunk.offsets[index] = index;
+    for (int index = 0; index <= 1016; index++)
+      chunk.offsets[index] = index < 512 ? index : 512;
+    for (int index = 0; index <= 512; index++)
       chunk.offsets[1024 + index] = index;
-    end
     program_column(column);
     load_chunk(chunk, column_plan(column));
 
-    // Rows alternate between two groups 512 apart, so both lanes miss their validity word at every
-    // access. The offset lane goes first and slows the value lane while the expander keeps sending.
+    // A burst job sends two leaves of one slice a cycle, from rows that alternate between validity
+    // words, so the offset lane misses at every row and holds off the value lane until the queue
+    // reaches the reserve. The stall job behind it reads level 0 of rows without elements on the
+    // same bank, with a hit at every eighth row, so single grants bring the count back to the
+    // reserve with no credit in flight and the last two pairs fill the queue. Enough ranges are
+    // left for them only in some phases of the reserve's stop and start, hence eight burst lengths.
     for (int slice = 0; slice < 4; slice++) begin
-      rows.delete();
-      for (int pair = 0; pair < 360; pair++) begin
-        position = slice + 4 * random.below(125);
-        rows.push_back(position);
-        rows.push_back(position + 512);
-      end
       start = cycle;
-      submit_job(chunk, column, rows, slice == 3);
+      leaves = 0;
+      for (int length = 153; length <= 160; length++) begin
+        rows.delete();
+        for (int row = 0; row < length; row++)
+          rows.push_back(slice + 4 * random.below(64) + (row % 2) * 256);
+        submit_job(chunk, column, rows);
+        leaves += length;
+
+        rows.delete();
+        word = 0;
+        for (int row = 0; row < 32; row++) begin
+          if (row % 8 != 7)
+            word = 1 - word;
+          rows.push_back(512 + slice + 4 * random.below(32) + word * 256);
+        end
+        submit_job(chunk, column, rows, slice == 3 && length == 160);
+      end
       wait_jobs_done($sformatf("hotspot on slice %0d", slice));
-      $display("hotspot on slice %0d: %0d leaves in %0d cycles", slice, rows.size(), cycle - start);
+      $display("hotspot on slice %0d: %0d leaves in %0d cycles", slice, leaves, cycle - start);
     end
     expect_counters("hotspot");
     expect_idle_status(1'b0, "hotspot");
