@@ -193,7 +193,7 @@ $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_SOURCE)/6_final.odb flow/gather_
 
 # gather_engine scan shift through the slices: the top's chains run on into each slice's own, so the
 # slice's routed netlist and the SRAM models go in with the top's. The bad case must fail with exit 1.
-ENGINE_SCAN_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
+ENGINE_SCAN_NETLIST ?= $(ENGINE_ECO_RESULTS)/6_final.v
 ENGINE_SCAN_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/,fakeram_256x64.v fakeram_256x128.v fakeram7_256x32.v) \
 	macros/fakeregfile_64x64.v
 
@@ -209,20 +209,20 @@ scan-gather_engine:
 .PHONY: vt-final-gather_engine signoff-gather_engine flat-timing
 
 vt-final-gather_engine:
-	scripts/vt_report --top gather_engine $(ENGINE_RESULTS)/6_final.v
+	scripts/vt_report --top gather_engine $(ENGINE_ECO_RESULTS)/6_final.v
 
 .PHONY: signoff-run-gather_engine
 signoff-run-gather_engine:
 	signoff run signoff/gather_engine.toml --out build/signoff/gather_engine -j $(SIGNOFF_JOBS)
 
-signoff-gather_engine: final-gather_engine
+signoff-gather_engine: eco-gather_engine
 	$(MAKE) --no-print-directory signoff-run-gather_engine vt-final-gather_engine flat-timing scan-gather_engine
 
 # Short Vt excerpts of both final netlists for runs/, generated and committed
 .PHONY: vt-excerpts
 vt-excerpts:
 	scripts/vt_excerpt --top gather_slice $(SLICE_ECO_RESULTS)/6_final.v runs/gather_slice_vt.txt
-	scripts/vt_excerpt --top gather_engine $(ENGINE_RESULTS)/6_final.v runs/gather_engine_vt.txt
+	scripts/vt_excerpt --top gather_engine $(ENGINE_ECO_RESULTS)/6_final.v runs/gather_engine_vt.txt
 
 # Both levels' routed netlists and extracted parasitics, as their sign-off runs wrote them
 FLAT_TIMING_CORNERS := slow fast

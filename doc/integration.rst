@@ -485,10 +485,8 @@ written from the database is the signed-off netlist, and that every model of the
 setup arc on ``scan_en``. A level's folder is first built as ``LEVEL.partial`` and only renamed when
 every step has passed, and an earlier folder is removed at the start, so a failed run leaves no
 ``build/handoff/LEVEL``. The layout and sign-off folders are set by ``SLICE_HANDOFF_RESULTS``,
-``ENGINE_HANDOFF_RESULTS``, ``SLICE_HANDOFF_SIGNOFF`` and ``ENGINE_HANDOFF_SIGNOFF``. For example,
-the hand-off of the top's ECO variant is made with
-``make handoff ENGINE_HANDOFF_RESULTS=build/gather_engine/results/asap7/gather_engine/eco``, once
-sign-off has judged that database.
+``ENGINE_HANDOFF_RESULTS``, ``SLICE_HANDOFF_SIGNOFF`` and ``ENGINE_HANDOFF_SIGNOFF``. By default
+they name the ECO databases of both levels, which are the ones that sign-off judges.
 
 Estimates and what was not run
 ------------------------------

@@ -121,7 +121,9 @@ the leaves of one range in a group fall in four different slices, so each of the
 most two requests for one slice, four in all. The expander therefore issues value requests only while
 every slice has at least 4 credits, and a slice's queue can fill to exactly its depth. The reserve
 was 8 at first, sized for four requests a slice in each stage, and the top four entries of every
-queue were then never used (``+test=hotspot`` peaked at 44).
+queue were then never used (``+test=hotspot`` peaked at 44). With the reserve of 4, ``make
+queue-fill`` counts the occupancy at the slice ports in that run and reads a peak of 48 on every
+slice, never more, with 286 to 298 cycles held at the reserve (commit ``6f98646``).
 
 The offset lane has priority on the validity bank. Each lane keeps the last validity word that it read
 (32 bits, that is 32 consecutive local elements), so the lanes meet on the validity bank about once

@@ -55,7 +55,7 @@ SUBMAKE := $(MAKE) --no-print-directory
 .PHONY: signoff
 signoff:
 	$(SUBMAKE) slice-views
-	scripts/side_by_side $(SIGNOFF_LOGS)/slice "$(SUBMAKE) final-gather_engine" \
+	scripts/side_by_side $(SIGNOFF_LOGS)/slice "$(SUBMAKE) eco-gather_engine" \
 	    "$(SUBMAKE) signoff-run-gather_slice SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)" "$(SUBMAKE) scan-gather_slice" \
 	    "$(SUBMAKE) vt-final-gather_slice" "$(SUBMAKE) reset-xcheck" "$(SUBMAKE) request-latency" \
 	    "$(SUBMAKE) queue-fill"

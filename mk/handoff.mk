@@ -2,7 +2,7 @@
 
 # Signed-off layouts and their sign-off runs
 SLICE_HANDOFF_RESULTS ?= $(SLICE_ECO_RESULTS)
-ENGINE_HANDOFF_RESULTS ?= build/gather_engine/results/asap7/gather_engine/base
+ENGINE_HANDOFF_RESULTS ?= build/gather_engine/results/asap7/gather_engine/eco
 SLICE_HANDOFF_SIGNOFF ?= build/signoff/gather_slice
 ENGINE_HANDOFF_SIGNOFF ?= build/signoff/gather_engine
 

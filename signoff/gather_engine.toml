@@ -3,9 +3,9 @@ include = "signoff/gather_engine.limits.toml"
 design = "designs/gather_engine.json"
 patience = 4
 
-# The flow's results; -D results=FOLDER judges a copy of another run
+# The routed top after its scripted ECO (make eco-gather_engine); -D results=FOLDER judges another run
 [vars]
-results = "build/gather_engine/results/asap7/gather_engine/base"
+results = "build/gather_engine/results/asap7/gather_engine/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

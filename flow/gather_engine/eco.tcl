@@ -304,8 +304,14 @@ for {set round 1} {$round <= 2} {incr round} {
 
 # Hold
 # Sized drivers speed up their paths. Hold is repaired only where it fell below the flow's margin and
-# more than 1 ps below where it started, so that a new extraction alone does not start a round.
-set hold_floor [expr {min($::env(HOLD_SLACK_MARGIN), $start_hold - 1.0)}]
+# more than 1 ps below where it started, so that a new extraction alone does not start a round. A top
+# that starts with a hold miss, as when the slices' views changed after the top was placed, is
+# repaired to the full margin.
+if {$start_hold < 0.0} {
+    set hold_floor $::env(HOLD_SLACK_MARGIN)
+} else {
+    set hold_floor [expr {min($::env(HOLD_SLACK_MARGIN), $start_hold - 1.0)}]
+}
 if {[worst_hold] < $hold_floor} {
     eco_round hold "repair_timing -hold -hold_margin $hold_floor -max_buffer_percent 5 -verbose"
 }
