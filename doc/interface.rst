@@ -339,6 +339,12 @@ cycle in which the job's ``sel_tlast`` beat is accepted to the first cycle in wh
    * - One row, three offset levels of one element each, one leaf
      - 25
      - 72
+   * - Four rows in one beat, two offset levels, four elements in each row, one leaf in each element
+     - 31
+     - 61
+
+The four-row figures do not depend on which rows are selected or where the column lies in the chunk.
+The testbench's latency run (``+test=latency``) checks every row of the table exactly.
 
 Other traffic, a bank conflict or a stream held off can make them later. Beyond the first
 beats, the streams are not specified cycle by cycle.

@@ -1194,6 +1194,8 @@ module gather_engine_tb;
   localparam int unsigned FIRST_VALUE_LATENCY = 37;
   localparam int unsigned DEEP_FIRST_OFFSET_LATENCY = 25;
   localparam int unsigned DEEP_FIRST_VALUE_LATENCY = 72;
+  localparam int unsigned FOUR_ROW_FIRST_OFFSET_LATENCY = 31;
+  localparam int unsigned FOUR_ROW_FIRST_VALUE_LATENCY = 61;
 
   function automatic void expect_latency(string what, int unsigned offset_latency, int unsigned value_latency,
                                          int unsigned offset_expected, int unsigned value_expected);
@@ -1202,12 +1204,19 @@ module gather_engine_tb;
                      what, offset_latency, value_latency, offset_expected, value_expected));
   endfunction
 
-  // Latency from the ports: one leaf in each slice, then one element on each of three levels
+  // Latency from the ports: one leaf in each slice, one element on each of three levels, then four
+  // rows of four elements on a second chunk
   task automatic test_latency();
     chunk_image chunk = new();
     column_config probe = new();
     column_config deep = new();
     fill_plan plan = new();
+    chunk_image fan_chunk = new();
+    column_config fan = new();
+    fill_plan fan_plan = new();
+    row_list_t fan_rows [2];
+    int unsigned fan_offset_latency [2];
+    int unsigned fan_value_latency [2];
     int unsigned offset_latency [4];
     int unsigned value_latency [4];
     int unsigned worst_offset_latency;
@@ -1263,6 +1272,40 @@ module gather_engine_tb;
     wait_jobs_done("latency");
     expect_counters("latency");
     expect_idle_status(1'b0, "latency");
+
+    // Four rows in one beat, four elements a row, one leaf an element
+    // Each job is the first after a load, so its first value reads all need the validity bank, and its
+    // last row lies in another validity word than row 0. An idle offset lane that reads would take the
+    // bank in the cycle of those reads and make the first value beat late.
+    column_builder::scramble(fan_chunk, random);
+    fan.levels = 2;
+    fan.offset_base = '{64, 512, 0, 0};
+    fan.count = '{256, 1024, 0, 0};
+    fan.valid_base = '{1024, 2048, 0, 0};
+    fan.value_base = 0;
+    fan.leaf_count = 1024;
+    fan.leaf_valid_base = 4096;
+    for (int row = 0; row <= 256; row++)
+      fan_chunk.offsets[64 + row] = 4 * row;
+    for (int element = 0; element <= 1024; element++)
+      fan_chunk.offsets[512 + element] = element;
+    fan_plan.mark_column(fan);
+    fan_rows[0] = '{0, 1, 2, 200};
+    fan_rows[1] = '{250, 17, 96, 131};
+
+    program_column(fan);
+    for (int job = 0; job < 2; job++) begin
+      load_chunk(fan_chunk, fan_plan);
+      measure_latency(fan_chunk, fan, fan_rows[job], $sformatf("four rows, job %0d", job), fan_offset_latency[job],
+                      fan_value_latency[job]);
+      submit_job(fan_chunk, fan, '{0}, 1'b1);
+      wait_jobs_done("four rows");
+    end
+    for (int job = 0; job < 2; job++)
+      expect_latency($sformatf("four rows, job %0d", job), fan_offset_latency[job], fan_value_latency[job],
+                     FOUR_ROW_FIRST_OFFSET_LATENCY, FOUR_ROW_FIRST_VALUE_LATENCY);
+    expect_counters("four rows");
+    expect_idle_status(1'b0, "four rows");
   endtask
 
   // Peak: one row whose leaf range covers the value array, selected twice
