@@ -147,3 +147,13 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 0 router, 0 DRC
      - 6,222.4
      - top_run7_signoff
+   * - top 8
+     - gather_engine
+     - GDS in a copy; 16 combiner rows, physical sign-off checks only
+     - +40.6 (sign-off, SS)
+     - 0
+     - +1.9 (sign-off, FF)
+     - 0
+     - 0 router
+     - 8,150 (synthesis)
+     - top_run8_sixteen_rows

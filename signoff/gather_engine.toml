@@ -3,12 +3,14 @@ include = "signoff/gather_engine.limits.toml"
 design = "designs/gather_engine.json"
 patience = 4
 
-# The routed top after its scripted ECO (make eco-gather_engine); -D results=FOLDER judges another run
+# The routed top after its scripted ECO (make eco-gather_engine), and the flow's own results with the
+# synthesized netlist; -D results=FOLDER -D base=FOLDER judge another run
 [vars]
 results = "build/gather_engine/results/asap7/gather_engine/eco"
+base = "build/gather_engine/results/asap7/gather_engine/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
