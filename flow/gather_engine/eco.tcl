@@ -266,6 +266,20 @@ proc eco_round {label edit} {
     }
     utl::info FLW 942 "ECO $label: $touched nets to route again."
     global_route -end_incremental
+
+    # A Vt twin keeps its pins, but the incremental global route still takes the wires off the nets of
+    # a swapped cell, so every signal net left without a wire is routed again too.
+    set unrouted 0
+    foreach net [[flow_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            incr unrouted
+        }
+    }
+    if {$unrouted > 0} {
+        utl::info FLW 957 "ECO $label: $unrouted nets without wires after global routing, routed again."
+        incr touched $unrouted
+    }
     if {$touched == 0} {
         filler_placement $::env(FILL_CELLS)
         global_connect
