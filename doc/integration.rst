@@ -7,8 +7,8 @@ macros, runs on a 900 MHz core clock and a 450 MHz control clock, and routes its
 These notes are for the team that places it. *Gather engine interface* gives the behaviour at the
 ports, and *Gather engine specification* the design behind it.
 
-The figures come from the routed top of run 7 with the slice's ECO database. Clock and timing figures
-are from flat timing on the top's run 7 and the slice's ECO database (``make flat-timing``, both
+The figures come from the release build's routed top and slice, each after its ECO (see the run
+record of release 1.0). Clock and timing figures are from flat timing on those two layouts (``make flat-timing``, both
 netlists and each slice copy's SPEF in one sta session a corner), and power and IR drop from the
 sign-off runs of the same two layouts.
 
@@ -61,10 +61,10 @@ buffers at its root bring its mean register arrival to within 11.1 ps of that of
 corner and 18.5 ps at the fast one. The transfers between the two clocks keep this slack in the flat
 run::
 
-    FLAT slow crossing clk to ctl_clk setup 686.1 ps hold 78.5 ps
-    FLAT slow crossing ctl_clk to clk setup 402.2 ps hold 110.3 ps
-    FLAT fast crossing clk to ctl_clk setup 868.9 ps hold 41.5 ps
-    FLAT fast crossing ctl_clk to clk setup 713.0 ps hold 29.9 ps
+    FLAT slow crossing clk to ctl_clk setup 664.0 ps hold 78.7 ps
+    FLAT slow crossing ctl_clk to clk setup 358.7 ps hold 108.7 ps
+    FLAT fast crossing clk to ctl_clk setup 851.2 ps hold 46.3 ps
+    FLAT fast crossing ctl_clk to clk setup 673.8 ps hold 32.9 ps
 
 A phase error between the two pins shifts all of these transfers by its size. A ``ctl_clk`` that
 comes late takes from the hold slack of the transfers from ``clk`` (41.5 ps at the fast corner), and
@@ -79,41 +79,40 @@ arrival is counted from the clock port, midway between its early and late arriva
 derate, and the skew of a group is its latest arrival less its earliest. The ``all`` group holds the
 registers of both levels and ``srams_slices`` the twelve banks of the four slices. Figures are in ns::
 
-    FLAT slow latency clk top min 0.2844 max 0.3378 mean 0.3137 skew 0.0534 pins 7886
-    FLAT slow latency clk u_slice_0 min 0.3060 max 0.3508 mean 0.3244 skew 0.0448 pins 2133
-    FLAT slow latency clk u_slice_1 min 0.2961 max 0.3410 mean 0.3146 skew 0.0448 pins 2133
-    FLAT slow latency clk u_slice_2 min 0.3076 max 0.3524 mean 0.3260 skew 0.0448 pins 2133
-    FLAT slow latency clk u_slice_3 min 0.3379 max 0.3827 mean 0.3563 skew 0.0448 pins 2133
-    FLAT slow latency clk all min 0.2844 max 0.3827 mean 0.3223 skew 0.0984 pins 16418
-    FLAT slow latency clk srams_top min 0.3046 max 0.3331 mean 0.3215 skew 0.0285 pins 5
-    FLAT slow latency clk srams_slices min 0.3428 max 0.3913 mean 0.3621 skew 0.0485 pins 12
-    FLAT slow latency ctl_clk top min 0.2982 max 0.3062 mean 0.3026 skew 0.0080 pins 213
-    FLAT fast latency clk top min 0.1757 max 0.2121 mean 0.1959 skew 0.0364 pins 7886
-    FLAT fast latency clk u_slice_0 min 0.1813 max 0.2143 mean 0.1932 skew 0.0330 pins 2133
-    FLAT fast latency clk u_slice_1 min 0.1806 max 0.2136 mean 0.1925 skew 0.0330 pins 2133
-    FLAT fast latency clk u_slice_2 min 0.1959 max 0.2289 mean 0.2077 skew 0.0330 pins 2133
-    FLAT fast latency clk u_slice_3 min 0.2209 max 0.2539 mean 0.2327 skew 0.0330 pins 2133
-    FLAT fast latency clk all min 0.1757 max 0.2539 mean 0.2014 skew 0.0782 pins 16418
-    FLAT fast latency clk srams_top min 0.1913 max 0.2075 mean 0.2011 skew 0.0161 pins 5
-    FLAT fast latency clk srams_slices min 0.2088 max 0.2551 mean 0.2266 skew 0.0462 pins 12
-    FLAT fast latency ctl_clk top min 0.1747 max 0.1800 mean 0.1774 skew 0.0053 pins 213
+    FLAT slow latency clk top min 0.2810 max 0.3281 mean 0.3095 skew 0.0471 pins 9092
+    FLAT slow latency clk u_slice_0 min 0.3206 max 0.3685 mean 0.3428 skew 0.0480 pins 2133
+    FLAT slow latency clk u_slice_1 min 0.3100 max 0.3579 mean 0.3322 skew 0.0480 pins 2133
+    FLAT slow latency clk u_slice_2 min 0.2967 max 0.3449 mean 0.3191 skew 0.0482 pins 2133
+    FLAT slow latency clk u_slice_3 min 0.3187 max 0.3669 mean 0.3412 skew 0.0482 pins 2133
+    FLAT slow latency clk all min 0.2810 max 0.3685 mean 0.3213 skew 0.0876 pins 17624
+    FLAT slow latency clk srams_top min 0.2996 max 0.3300 mean 0.3146 skew 0.0303 pins 5
+    FLAT slow latency clk srams_slices min 0.3360 max 0.3719 mean 0.3552 skew 0.0359 pins 12
+    FLAT slow latency ctl_clk top min 0.2988 max 0.3060 mean 0.3025 skew 0.0072 pins 213
+    FLAT fast latency clk top min 0.1756 max 0.2139 mean 0.1933 skew 0.0384 pins 9092
+    FLAT fast latency clk u_slice_0 min 0.1894 max 0.2248 mean 0.2039 skew 0.0354 pins 2133
+    FLAT fast latency clk u_slice_1 min 0.1877 max 0.2231 mean 0.2022 skew 0.0354 pins 2133
+    FLAT fast latency clk u_slice_2 min 0.1886 max 0.2241 mean 0.2032 skew 0.0355 pins 2133
+    FLAT fast latency clk u_slice_3 min 0.2078 max 0.2434 mean 0.2225 skew 0.0355 pins 2133
+    FLAT fast latency clk all min 0.1756 max 0.2434 mean 0.2004 skew 0.0678 pins 17624
+    FLAT fast latency clk srams_top min 0.1874 max 0.2068 mean 0.1968 skew 0.0194 pins 5
+    FLAT fast latency clk srams_slices min 0.2126 max 0.2435 mean 0.2220 skew 0.0309 pins 12
+    FLAT fast latency ctl_clk top min 0.1743 max 0.1804 mean 0.1774 skew 0.0061 pins 213
 
-The port budgets count from the mean arrival at the top's registers, which is 313.7 ps after the
-``clk`` pin at the slow corner and 195.9 ps at the fast one (302.6 ps and 177.4 ps for ``ctl_clk``).
+The port budgets count from the mean arrival at the top's registers, which is 309.5 ps after the
+``clk`` pin at the slow corner and 193.3 ps at the fast one (302.5 ps and 177.4 ps for ``ctl_clk``).
 A neighbour's register that is clocked at that moment sees the budgets as the specification gives
 them, so the chip's tree should treat the engine's two clock pins as sinks with these insertion
 delays.
 
-Each slice clocks its registers through its own tree, with the same 44.8 ps of skew (33.0 ps at the
-fast corner) in all four copies. The top gives each slice a separate branch, meant to bring the
-slice's registers to the top's mean. Slices 0 to 2 land within 12.3 ps of that mean at the slow corner.
-Slice 3 lies under the notch, about 300 um of wire from the ``clk`` pin, and its registers run 42.6 ps
-behind the top's mean at the slow corner and 36.8 ps at the fast one, so the skew across both levels
-is 98.4 ps and 78.2 ps. At both levels each SRAM clock pin has a buffer to itself beside it. Flat
-timing includes all of this and passes at both corners::
+Each slice clocks its registers through its own tree, with 48.0 to 48.2 ps of skew (35.4 to 35.5 ps
+at the fast corner) in the four copies. The top gives each slice a separate branch, meant to bring
+the slice's registers near the top's mean. At the slow corner the slices' means lie 9.6 ps (slice 2)
+to 33.3 ps (slice 0) after the top's, so the skew across both levels is 87.6 ps at the slow corner
+and 67.8 ps at the fast one. At both levels each SRAM clock pin has a buffer to itself beside it.
+Flat timing includes all of this and passes at both corners::
 
-    FLAT slow setup WNS 60.6 ps TNS 0.0 ps, hold WNS 10.1 ps TNS 0.0 ps
-    FLAT fast setup WNS 310.4 ps TNS 0.0 ps, hold WNS 6.3 ps TNS 0.0 ps
+    FLAT slow setup WNS 23.2 ps TNS 0.0 ps, hold WNS 22.7 ps TNS 0.0 ps
+    FLAT fast setup WNS 294.7 ps TNS 0.0 ps, hold WNS 4.5 ps TNS 0.0 ps
 
 Resets
 ------
@@ -271,25 +270,28 @@ drops add.
 
    * - Rail
      - Slice (ECO database, fed at its M6 pins)
-     - Top (run 7, fed at the bumps)
+     - Top (release build, fed at the bumps)
      - Sum
      - Limit
    * - VDD
-     - 0.34% (2.37 mV)
-     - 1.47% (10.3 mV)
-     - 1.81%
+     - 0.47% (3.31 mV)
+     - 1.48% (10.4 mV)
+     - 1.95%
      - 3%
    * - VSS
-     - 0.35% (2.43 mV)
-     - 1.61% (11.3 mV)
-     - 1.96%
+     - 0.51% (3.55 mV)
+     - 1.62% (11.3 mV)
+     - 2.13%
      - 3%
 
 The sum adds the worst point of each level. The top's worst points are at the reorder buffer macros,
-and where the slices draw their current the top's report gives at most 1.12% on VDD (``u_slice_2``)
-and 1.21% on VSS (``u_slice_3``), so the drop at a slice cell stays below the sum.
+and the slice's at the buffer of its value bank clock, so the drop at any one cell stays below the
+sum. In run 7 the top's report gave at most 1.12% on VDD and 1.21% on VSS where the slices draw their
+current.
 
-Sign-off puts the engine's power at 148.9 mW at TT on the sustained workload (run 7). Each slice copy
+Sign-off puts the engine's power at 151.6 mW at TT on the sustained workload (release build), of
+which 131.1 mW is in macros: the five top SRAMs and the four slices. The breakdown below is that of
+run 7 (148.9 mW), whose slices and SRAMs were the same. Each slice copy
 counts with the 23.5 mW of ``u_slice_0`` in the slice's sign-off run, on the same workload, and
 sign-off adds the specification's per-macro SRAM power to each SRAM's Liberty power.
 

@@ -157,3 +157,23 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 0 router
      - 8,150 (synthesis)
      - top_run8_sixteen_rows
+   * - slice release
+     - gather_slice
+     - clean rebuild, two ECO rounds; SIGNOFF PASS (``--record``, ``--release``)
+     - +32.2 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 1,262.7
+     - release_1_0
+   * - top release
+     - gather_engine
+     - clean rebuild to GDS, ECO; SIGNOFF PASS (``--record``)
+     - +37.0 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 7,214.8
+     - release_1_0

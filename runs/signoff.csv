@@ -1,38 +1,38 @@
 name,figure,value
-gather_engine,bench_cycles,9186
+gather_engine,bench_cycles,9102
 gather_engine,bench_deep_value_latency_cycles,72
-gather_engine,bench_leaf_per_cycle,3.766
+gather_engine,bench_leaf_per_cycle,3.813
 gather_engine,bench_offset_latency_cycles,25
 gather_engine,bench_peak_beats_per_cycle,1
 gather_engine,bench_value_latency_cycles,37
-gather_engine,cell_area_um2,6222.35
+gather_engine,cell_area_um2,7214.81
 gather_engine,core_area_um2,60536.2
 gather_engine,die_area_um2,61644.2
 gather_engine,excepted_endpoints,16
 gather_engine,exceptions,6
-gather_engine,hold_slack_ns,0.003518
+gather_engine,hold_slack_ns,0.004546
 gather_engine,max_delays_ns,1.111
 gather_engine,period_ns,1.111
-gather_engine,power_mw,148.939
-gather_engine,setup_slack_ns,0.071139
-gather_engine,synth_cells,43463
-gather_engine,timed_endpoints,35504
-gather_engine,wire_length_um,318278
-gather_slice,bench_cycles,9186
+gather_engine,power_mw,151.556
+gather_engine,setup_slack_ns,0.037033
+gather_engine,synth_cells,51690
+gather_engine,timed_endpoints,40328
+gather_engine,wire_length_um,387782
+gather_slice,bench_cycles,9102
 gather_slice,bench_deep_value_latency_cycles,72
-gather_slice,bench_leaf_per_cycle,3.766
+gather_slice,bench_leaf_per_cycle,3.813
 gather_slice,bench_offset_latency_cycles,25
 gather_slice,bench_peak_beats_per_cycle,1
 gather_slice,bench_value_latency_cycles,37
-gather_slice,cell_area_um2,1265.82
+gather_slice,cell_area_um2,1262.69
 gather_slice,core_area_um2,6270.57
 gather_slice,die_area_um2,6620.75
 gather_slice,excepted_endpoints,0
 gather_slice,exceptions,2
-gather_slice,hold_slack_ns,0.007714
+gather_slice,hold_slack_ns,0.008058
 gather_slice,period_ns,1.111
-gather_slice,power_mw,23.5013
-gather_slice,setup_slack_ns,0.057721
+gather_slice,power_mw,23.4967
+gather_slice,setup_slack_ns,0.032232
 gather_slice,synth_cells,5594
 gather_slice,timed_endpoints,9312
-gather_slice,wire_length_um,70959.8
+gather_slice,wire_length_um,70749.5
