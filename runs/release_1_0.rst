@@ -66,8 +66,13 @@ Verdicts
     SIGNOFF PASS gather_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   (--record)
     SIGNOFF PASS gather_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          (--release)
     SIGNOFF PASS gather_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record         (--record)
+    SIGNOFF PASS gather_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults                 (--release)
 
-The top's ``--release`` run had started when this record was written; its verdict is in the README.
+The top's ``--release`` run ran from 20:54 to 21:08. The scan shift simulation of the top through the
+slices passed at 21:08: 9 chains, 17,833 scan flops (211 in the ``ctl_clk`` chain, 2,202 to 2,204 in
+each of the others), 18,089 shift cycles. ``make handoff`` then built the slice's views (64 MB) and
+stopped on the engine's: sign-off's report lists only files inside the project, so the copied top
+could not be proved to be the judged one, and the target refused it as it should.
 The top's layout is a copy of its work folder kept beside the checkout (``top_a``), because the
 restarted ``make signoff`` was overwriting the original, and sign-off judged it with ``-D results``
 and ``-D base``.

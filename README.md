@@ -14,7 +14,7 @@ channel over them, the level queues and reorder buffer macros against the north 
 and the notch for the decompressor in the northeast corner. The routed slice is in
 `runs/gather_slice_final.png`.
 
-**Status: signed off.** `signoff run` gives SIGNOFF PASS at both levels on the layouts of the release build: `gather_slice` with 28 checks passed (`--record`) and 29 (`--release`), `gather_engine` with 29 checks passed (`--record`). Release 1.0 is commit `2967044`, whose files built and judged both layouts; later commits change only
+**Status: signed off.** `signoff run` gives SIGNOFF PASS at both levels on the layouts of the release build: `gather_slice` with 28 checks passed (`--record`) and 29 (`--release`), `gather_engine` with 29 checks passed (`--record`) and 30 (`--release`). Release 1.0 is commit `2967044`, whose files built and judged both layouts; later commits change only
 documents and run records. The release build and what is still open are below.
 
 ## Targets and results
@@ -66,7 +66,9 @@ Closed:
   pass on its routed netlist.
 - `gather_engine`: SIGNOFF PASS (29 checks passed) on its ECO database with `--record`, among them timing in both
   modes at every corner, IR drop, slew, DRC, LVS, equivalence with the synthesized netlist and with
-  the RTL, the gate-level runs and the mutants. Flat timing across both levels passes at both corners.
+  the RTL, the gate-level runs and the mutants; 30 checks pass with `--release`. Flat timing across
+  both levels passes at both corners, and the scan shift simulation through the top and the slices
+  (`make scan-gather_engine`) passes: 9 chains, 17,833 scan flops (211, and 2,202 to 2,204 a chain).
 - The bench on the RTL (12 runs), coverage, mutants (27 of 30), the four-state reset check
   (`make reset-xcheck`), the request latency check (`make request-latency`), the queue fill check
   (`make queue-fill`), the reference model's self-test, the cell list and Vt reports, constraints for
@@ -75,10 +77,9 @@ Closed:
 
 Open:
 
-- The top's `--release` run had not finished when this README was written (see the line below the
-  status).
-- The top's scan shift simulation through the slices (`make scan-gather_engine`, about 100 minutes)
-  had not finished either; it passed on run 7.
+- Hand-off views of the top: `make handoff` built the slice's views, and refused the engine's, because
+  the signed-off top is a copy outside the build folder whose files sign-off's report does not list, so
+  the hand-off cannot prove them to be the judged ones. A rebuild inside the build folder closes this.
 - Reproducibility of the top: the signed-off top was placed and routed against the slice views of the
   first slice ECO round and then judged against the final ones (`runs/release_1_0.rst`). `make
   signoff` at this commit rebuilds the top from placement against the final views; that rebuild was
