@@ -178,6 +178,7 @@ final-gather_engine: route-gather_engine
 # WORK_HOME given after the orfs macro's own takes precedence.
 ENGINE_WORK ?= build/gather_engine
 ENGINE_ECO_SOURCE := $(ENGINE_WORK)/results/asap7/gather_engine/base
+ENGINE_ECO_SOURCE_DRC := $(ENGINE_WORK)/reports/asap7/gather_engine/base/5_route_drc.rpt
 ENGINE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/gather_engine/eco
 
 .PHONY: eco-gather_engine
@@ -186,7 +187,7 @@ eco-gather_engine: $(if $(filter build/gather_engine,$(ENGINE_WORK)),final-gathe
 
 $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_SOURCE)/6_final.odb flow/gather_engine/eco.tcl flow/gather_engine/eco_extract.tcl
 	$(call orfs,gather_engine,run WORK_HOME=$(ENGINE_WORK) FLOW_VARIANT=eco RUN_SCRIPT=flow/gather_engine/eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(abspath $(ENGINE_ECO_SOURCE)))
+	    RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(abspath $(ENGINE_ECO_SOURCE)) ECO_SOURCE_DRC=$(abspath $(ENGINE_ECO_SOURCE_DRC)))
 	cp $(ENGINE_ECO_SOURCE)/6_final.sdc $(ENGINE_ECO_RESULTS)/6_1_fill.sdc
 	$(call orfs,gather_engine,WORK_HOME=$(ENGINE_WORK) FLOW_VARIANT=eco do-6_report do-gds)
 	klayout -b -r flow/gather_engine/gds_dedupe.py -rd gds=$@ -rd slice_gds=$(SLICE_ECO_RESULTS)/6_final.gds

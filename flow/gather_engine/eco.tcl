@@ -236,12 +236,14 @@ proc eco_round {label edit} {
     }
     global_route -start_incremental
 
+    uplevel #0 $::eco_pre_edit
+    set ::eco_pre_edit {}
     uplevel #0 $edit
 
     set held {}
     foreach inst [[flow_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $sizes $name] && [dict get $sizes $name] eq [cell_size $inst]} {
+        if {[dict exists $sizes $name] && [dict get $sizes $name] eq [cell_size $inst] && ![dict exists $::eco_free $name]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -249,6 +251,10 @@ proc eco_round {label edit} {
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED
+    }
+    if {[dict size $::eco_free]} {
+        set_placement_padding -instances [get_cells [dict keys $::eco_free]] -left 0 -right 0
+        set ::eco_free {}
     }
     check_placement -verbose
 
@@ -309,6 +315,71 @@ proc eco_round {label edit} {
     return 1
 }
 
+# Routing violations left in the source
+# The flow's detailed route can end with a violation that its repair passes cannot clear, such as M1
+# spacing between the pin wires of two abutting cells. The cells whose pins on the marked nets lie
+# within a micron of a marker are freed, padded by one site on each side and legalized again, so that
+# they move apart; their nets lose their wires and are routed again with the first round that runs,
+# or in a round of their own.
+set ::eco_free {}
+set ::eco_pre_edit {}
+proc source_markers {report} {
+    set markers {}
+    set file [open $report]
+    set nets {}
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" $line]} {
+            set nets {}
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+            set nets [lmap src [regexp -all -inline {net:\S+} $srcs] { string range $src 4 end }]
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+            lappend markers [list $nets $x1 $y1 $x2 $y2 $layer]
+        } elseif {[string trim $line] ne ""} {
+            utl::error FLW 958 "Unparsed line in $report: $line"
+        }
+    }
+    close $file
+    return $markers
+}
+
+proc free_marker_cells {markers} {
+    set dbu [[flow_block] getDbUnitsPerMicron]
+    set reach [expr {round(1.0 * $dbu)}]
+    foreach marker $markers {
+        lassign $marker nets x1 y1 x2 y2 layer
+        set box [list [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+            [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]]
+        set found 0
+        foreach name $nets {
+            set net [[flow_block] findNet $name]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set pin [$iterm getBBox]
+                if {[$pin xMax] < [lindex $box 0] || [$pin xMin] > [lindex $box 2] ||
+                    [$pin yMax] < [lindex $box 1] || [$pin yMin] > [lindex $box 3]} continue
+                if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+                dict set ::eco_free [$inst getName] 1
+                incr found
+            }
+        }
+        if {!$found} {
+            utl::error FLW 959 "No cell to move for the $layer marker at ($x1, $y1) on nets $nets."
+        }
+        utl::info FLW 960 "Marker on $layer at ($x1, $y1), nets $nets: $found pins of cells to move."
+    }
+    set_placement_padding -instances [get_cells [dict keys $::eco_free]] -left 1 -right 1
+}
+
+set source_drc $::env(ECO_SOURCE_DRC)
+if {![file exists $source_drc]} {
+    utl::error FLW 961 "No routing report of the source: $source_drc."
+}
+set markers [source_markers $source_drc]
+if {[llength $markers]} {
+    set ::eco_pre_edit [list free_marker_cells $markers]
+}
+
 # Slew rounds
 # A second round takes what the new routes left over the target.
 for {set round 1} {$round <= 2} {incr round} {
@@ -328,6 +399,10 @@ if {$start_hold < 0.0} {
 }
 if {[worst_hold] < $hold_floor} {
     eco_round hold "repair_timing -hold -hold_margin $hold_floor -max_buffer_percent 5 -verbose"
+}
+
+if {$::eco_pre_edit ne ""} {
+    eco_round route {}
 }
 
 # Final state
