@@ -101,7 +101,8 @@ $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/gather_slice
 
 # gather_slice views for the top: abstract LEF and a timing model per corner, each corner in a
 # session of its own. They come from the ECO's final database once there is one, else from the flow's,
-# else from the tree.
+# else from the tree. They are written beside the folder and a view replaces the old one only where
+# its content changed, since the top's stages go by the views' dates.
 SLICE_VIEWS := build/gather_slice/views
 SLICE_VIEW_VARIANT ?= $(if $(wildcard $(SLICE_ECO_RESULTS)/6_final.odb),eco,base)
 SLICE_VIEW_SOURCE ?= $(if $(wildcard build/gather_slice/results/asap7/gather_slice/$(SLICE_VIEW_VARIANT)/6_final.odb),6_final,4_cts)
@@ -111,13 +112,19 @@ SLICE_VIEW_CORNERS := slow fast typical
 views-gather_slice:
 	@test -f build/gather_slice/results/asap7/gather_slice/$(SLICE_VIEW_VARIANT)/$(SLICE_VIEW_SOURCE).odb || \
 	    { echo "no $(SLICE_VIEW_SOURCE).odb: run make cts-gather_slice first"; exit 1; }
-	mkdir -p $(SLICE_VIEWS)
-	sed '/^[[:space:]]*set_driving_cell/d' constraints/gather_slice_func.sdc > $(SLICE_VIEWS)/gather_slice_views.sdc
+	rm -rf $(SLICE_VIEWS).new
+	mkdir -p $(SLICE_VIEWS) $(SLICE_VIEWS).new
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/gather_slice_func.sdc > $(SLICE_VIEWS).new/gather_slice_views.sdc
 	for corner in $(SLICE_VIEW_CORNERS); do \
 	    $(call orfs,gather_slice,run FLOW_VARIANT=$(SLICE_VIEW_VARIANT) RUN_SCRIPT=flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	        CORNERS=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(abspath $(SLICE_VIEWS)) \
-	        VIEW_SDC=$(abspath $(SLICE_VIEWS))/gather_slice_views.sdc VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0)) || exit 1; \
+	        CORNERS=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(abspath $(SLICE_VIEWS).new) \
+	        VIEW_SDC=$(abspath $(SLICE_VIEWS).new)/gather_slice_views.sdc VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0)) || exit 1; \
 	done
+	for view in $(SLICE_VIEWS).new/*; do \
+	    if cmp -s $$view $(SLICE_VIEWS)/$${view##*/}; then echo "unchanged: $${view##*/}"; \
+	    else mv $$view $(SLICE_VIEWS)/ && echo "written: $${view##*/}"; fi; \
+	done
+	rm -rf $(SLICE_VIEWS).new
 	@ls -l $(SLICE_VIEWS)
 
 # gather_slice sign-off: the signoff command, then the project's own scan and Vt checks on the
