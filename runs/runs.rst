@@ -166,14 +166,14 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 0
      - 0 router, 0 DRC
      - 1,262.7
-     - release_1_0
-   * - top release
+     - release_first_build
+   * - top release, first build
      - gather_engine
-     - clean rebuild to GDS, ECO; SIGNOFF PASS (``--record``)
+     - clean rebuild to GDS against the first slice ECO round's views, ECO on a copy; SIGNOFF PASS (``--record``, ``--release``) against the final views
      - +37.0 (sign-off, SS)
      - 0
      - +4.5 (sign-off, FF)
      - 0
      - 0 router, 0 DRC
      - 7,214.8
-     - release_1_0
+     - release_first_build

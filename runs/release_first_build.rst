@@ -1,5 +1,10 @@
-Release 1.0: clean-checkout build and sign-off
-==============================================
+First release build: clean-checkout build and sign-off of a copied top
+=====================================================================
+
+This is the record of the first release build, started at 15:15 UTC on the release day. Its top was
+placed against the slice views of the first slice ECO round and judged against the final ones, so
+release 1.0 rests on the second build instead (``release_1_0``), in which ``make signoff`` rebuilt
+the top against the final views. This record is kept for its figures and its burn-down.
 
 The release build ran ``make signoff`` at 8 threads (``NUM_CORES=8``) in a fresh clone of the
 repository with an empty build folder, starting at 15:15 UTC on commit ``4f973d1``. The checkout was
