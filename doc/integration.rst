@@ -7,7 +7,7 @@ macros, runs on a 900 MHz core clock and a 450 MHz control clock, and routes its
 These notes are for the team that places it. *Gather engine interface* gives the behaviour at the
 ports, and *Gather engine specification* the design behind it.
 
-The figures come from the release build's routed top and slice, each after its ECO (see the run
+The figures come from the second release build's routed top and slice, each after its ECO (see the run
 record of release 1.0). Clock and timing figures are from flat timing on those two layouts (``make flat-timing``, both
 netlists and each slice copy's SPEF in one sta session a corner), and power and IR drop from the
 sign-off runs of the same two layouts.
@@ -57,18 +57,18 @@ latency and times them as one synchronous pair, so a transfer between them is an
 phase is not supported.
 
 Inside the engine the two trees are balanced at the registers. ``ctl_clk`` has the shallower tree, and
-buffers at its root bring its mean register arrival to within 11.1 ps of that of ``clk`` at the slow
-corner and 18.5 ps at the fast one. The transfers between the two clocks keep this slack in the flat
+buffers at its root bring its mean register arrival to within 11.2 ps of that of ``clk`` at the slow
+corner and 21.2 ps at the fast one. The transfers between the two clocks keep this slack in the flat
 run::
 
-    FLAT slow crossing clk to ctl_clk setup 664.0 ps hold 78.7 ps
-    FLAT slow crossing ctl_clk to clk setup 358.7 ps hold 108.7 ps
-    FLAT fast crossing clk to ctl_clk setup 851.2 ps hold 46.3 ps
-    FLAT fast crossing ctl_clk to clk setup 673.8 ps hold 32.9 ps
+    FLAT slow crossing clk to ctl_clk setup 650.4 ps hold 74.9 ps
+    FLAT slow crossing ctl_clk to clk setup 386.4 ps hold 117.8 ps
+    FLAT fast crossing clk to ctl_clk setup 844.3 ps hold 44.8 ps
+    FLAT fast crossing ctl_clk to clk setup 717.6 ps hold 35.9 ps
 
 A phase error between the two pins shifts all of these transfers by its size. A ``ctl_clk`` that
-comes late takes from the hold slack of the transfers from ``clk`` (41.5 ps at the fast corner), and
-one that comes early from the transfers into ``clk`` (29.9 ps). These are margins of the routed layout
+comes late takes from the hold slack of the transfers from ``clk`` (44.8 ps at the fast corner), and
+one that comes early from the transfers into ``clk`` (35.9 ps). These are margins of the routed layout
 and not an allowance, since the engine was signed off with both clocks in phase.
 
 Insertion delay and skew
@@ -79,40 +79,44 @@ arrival is counted from the clock port, midway between its early and late arriva
 derate, and the skew of a group is its latest arrival less its earliest. The ``all`` group holds the
 registers of both levels and ``srams_slices`` the twelve banks of the four slices. Figures are in ns::
 
-    FLAT slow latency clk top min 0.2810 max 0.3281 mean 0.3095 skew 0.0471 pins 9092
-    FLAT slow latency clk u_slice_0 min 0.3206 max 0.3685 mean 0.3428 skew 0.0480 pins 2133
-    FLAT slow latency clk u_slice_1 min 0.3100 max 0.3579 mean 0.3322 skew 0.0480 pins 2133
-    FLAT slow latency clk u_slice_2 min 0.2967 max 0.3449 mean 0.3191 skew 0.0482 pins 2133
-    FLAT slow latency clk u_slice_3 min 0.3187 max 0.3669 mean 0.3412 skew 0.0482 pins 2133
-    FLAT slow latency clk all min 0.2810 max 0.3685 mean 0.3213 skew 0.0876 pins 17624
-    FLAT slow latency clk srams_top min 0.2996 max 0.3300 mean 0.3146 skew 0.0303 pins 5
-    FLAT slow latency clk srams_slices min 0.3360 max 0.3719 mean 0.3552 skew 0.0359 pins 12
-    FLAT slow latency ctl_clk top min 0.2988 max 0.3060 mean 0.3025 skew 0.0072 pins 213
-    FLAT fast latency clk top min 0.1756 max 0.2139 mean 0.1933 skew 0.0384 pins 9092
-    FLAT fast latency clk u_slice_0 min 0.1894 max 0.2248 mean 0.2039 skew 0.0354 pins 2133
-    FLAT fast latency clk u_slice_1 min 0.1877 max 0.2231 mean 0.2022 skew 0.0354 pins 2133
-    FLAT fast latency clk u_slice_2 min 0.1886 max 0.2241 mean 0.2032 skew 0.0355 pins 2133
-    FLAT fast latency clk u_slice_3 min 0.2078 max 0.2434 mean 0.2225 skew 0.0355 pins 2133
-    FLAT fast latency clk all min 0.1756 max 0.2434 mean 0.2004 skew 0.0678 pins 17624
-    FLAT fast latency clk srams_top min 0.1874 max 0.2068 mean 0.1968 skew 0.0194 pins 5
-    FLAT fast latency clk srams_slices min 0.2126 max 0.2435 mean 0.2220 skew 0.0309 pins 12
-    FLAT fast latency ctl_clk top min 0.1743 max 0.1804 mean 0.1774 skew 0.0061 pins 213
+    FLAT slow latency clk top min 0.2865 max 0.3753 mean 0.3139 skew 0.0888 pins 9092
+    FLAT slow latency clk u_slice_0 min 0.2931 max 0.3411 mean 0.3154 skew 0.0480 pins 2133
+    FLAT slow latency clk u_slice_1 min 0.2890 max 0.3370 mean 0.3113 skew 0.0480 pins 2133
+    FLAT slow latency clk u_slice_2 min 0.2907 max 0.3389 mean 0.3132 skew 0.0482 pins 2133
+    FLAT slow latency clk u_slice_3 min 0.3247 max 0.3729 mean 0.3472 skew 0.0482 pins 2133
+    FLAT slow latency clk all min 0.2865 max 0.3753 mean 0.3177 skew 0.0888 pins 17624
+    FLAT slow latency clk srams_top min 0.3038 max 0.3266 mean 0.3159 skew 0.0228 pins 5
+    FLAT slow latency clk srams_slices min 0.3283 max 0.3760 mean 0.3431 skew 0.0477 pins 12
+    FLAT slow latency ctl_clk top min 0.2978 max 0.3064 mean 0.3027 skew 0.0086 pins 213
+    FLAT fast latency clk top min 0.1784 max 0.2647 mean 0.1986 skew 0.0863 pins 9092
+    FLAT fast latency clk u_slice_0 min 0.1729 max 0.2084 mean 0.1875 skew 0.0354 pins 2133
+    FLAT fast latency clk u_slice_1 min 0.1766 max 0.2120 mean 0.1911 skew 0.0354 pins 2133
+    FLAT fast latency clk u_slice_2 min 0.1843 max 0.2198 mean 0.1989 skew 0.0355 pins 2133
+    FLAT fast latency clk u_slice_3 min 0.2127 max 0.2483 mean 0.2273 skew 0.0355 pins 2133
+    FLAT fast latency clk all min 0.1729 max 0.2647 mean 0.1999 skew 0.0917 pins 17624
+    FLAT fast latency clk srams_top min 0.1900 max 0.2063 mean 0.1984 skew 0.0163 pins 5
+    FLAT fast latency clk srams_slices min 0.1979 max 0.2484 mean 0.2152 skew 0.0505 pins 12
+    FLAT fast latency ctl_clk top min 0.1739 max 0.1802 mean 0.1774 skew 0.0063 pins 213
 
-The port budgets count from the mean arrival at the top's registers, which is 309.5 ps after the
-``clk`` pin at the slow corner and 193.3 ps at the fast one (302.5 ps and 177.4 ps for ``ctl_clk``).
+The port budgets count from the mean arrival at the top's registers, which is 313.9 ps after the
+``clk`` pin at the slow corner and 198.6 ps at the fast one (302.7 ps and 177.4 ps for ``ctl_clk``).
 A neighbour's register that is clocked at that moment sees the budgets as the specification gives
 them, so the chip's tree should treat the engine's two clock pins as sinks with these insertion
 delays.
 
 Each slice clocks its registers through its own tree, with 48.0 to 48.2 ps of skew (35.4 to 35.5 ps
 at the fast corner) in the four copies. The top gives each slice a separate branch, meant to bring
-the slice's registers near the top's mean. At the slow corner the slices' means lie 9.6 ps (slice 2)
-to 33.3 ps (slice 0) after the top's, so the skew across both levels is 87.6 ps at the slow corner
-and 67.8 ps at the fast one. At both levels each SRAM clock pin has a buffer to itself beside it.
+the slice's registers near the top's mean. At the slow corner the slices' means lie from 2.6 ps
+before the top's (slice 1) to 33.3 ps after it (slice 3). The top's own registers spread over 88.8 ps
+at the slow corner (86.3 ps at the fast one): most of the spread is the reorder combiner's slot
+registers on the latest leaves, which no port path reaches, while the port registers stay within
+41.4 ps of the mean (sign-off's port skew, 43.3 ps at the fast corner). The skew across both levels is
+88.8 ps at the slow corner and 91.7 ps at the fast one. At both levels each SRAM clock pin has a buffer
+to itself beside it.
 Flat timing includes all of this and passes at both corners::
 
-    FLAT slow setup WNS 23.2 ps TNS 0.0 ps, hold WNS 22.7 ps TNS 0.0 ps
-    FLAT fast setup WNS 294.7 ps TNS 0.0 ps, hold WNS 4.5 ps TNS 0.0 ps
+    FLAT slow setup WNS 4.7 ps TNS 0.0 ps, hold WNS 24.8 ps TNS 0.0 ps
+    FLAT fast setup WNS 287.9 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps
 
 Resets
 ------
@@ -270,7 +274,7 @@ drops add.
 
    * - Rail
      - Slice (ECO database, fed at its M6 pins)
-     - Top (release build, fed at the bumps)
+     - Top (second release build, fed at the bumps)
      - Sum
      - Limit
    * - VDD
@@ -280,7 +284,7 @@ drops add.
      - 3%
    * - VSS
      - 0.51% (3.55 mV)
-     - 1.62% (11.3 mV)
+     - 1.62% (11.4 mV)
      - 2.13%
      - 3%
 
@@ -289,7 +293,7 @@ and the slice's at the buffer of its value bank clock, so the drop at any one ce
 sum. In run 7 the top's report gave at most 1.12% on VDD and 1.21% on VSS where the slices draw their
 current.
 
-Sign-off puts the engine's power at 151.6 mW at TT on the sustained workload (release build), of
+Sign-off puts the engine's power at 151.7 mW at TT on the sustained workload (second release build), of
 which 131.1 mW is in macros: the five top SRAMs and the four slices. The breakdown below is that of
 run 7 (148.9 mW), whose slices and SRAMs were the same. Each slice copy
 counts with the 23.5 mW of ``u_slice_0`` in the slice's sign-off run, on the same workload, and
@@ -455,7 +459,7 @@ database and that the engine was built and signed off with. They are copied, not
 
 The engine's abstract is written from the routed top with every occupied layer blocked, as for the
 slice. In the engine's database the notch for the decompressor is kept clear by obstructions on
-every layer, and a plain abstract would block it as well. We take those obstructions out before the
+every layer, and a plain abstract would block it as well. The hand-off takes those obstructions out before the
 abstract is written and cut the notch (212.004 to 326.16 um in x, 113.4 to 189.0 um in y) out of
 the blockages, so that the decompressor can be placed in it. The fill pins (M4 and M5) end on the
 notch's west and south edges and are reached from inside it. The supply pins are the M9 straps, and

@@ -177,3 +177,23 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 0 router, 0 DRC
      - 7,214.8
      - release_first_build
+   * - slice release, second build
+     - gather_slice
+     - the first build's ECO database, not rebuilt (same files); SIGNOFF PASS (``make signoff``, ``--release``)
+     - +32.2 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 1,262.7
+     - release_1_0
+   * - top release, second build
+     - gather_engine
+     - ``make signoff`` to GDS against the final slice views; ECO with marker, port-register and hold steps; SIGNOFF PASS (``--record``, ``--release``)
+     - +9.2 (sign-off, SS)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 7,283.8
+     - release_1_0

@@ -8,28 +8,32 @@ gather-slice partition placed four times plus a top level with five more SRAMs.
 
 ![gather_engine after routing](runs/gather_engine_final.png)
 
-The picture is the routed top of the release build, drawn from its GDS with the slices' own layout
+The picture is the routed top of the second release build, drawn from its GDS with the slices' own layout
 merged in and the M8 and M9 supply mesh left out: the four slices in the southern band, the bus
 channel over them, the level queues and reorder buffer macros against the north edge of the west arm,
 and the notch for the decompressor in the northeast corner. The routed slice is in
 `runs/gather_slice_final.png`.
 
-**Status: signed off.** `signoff run` gives SIGNOFF PASS at both levels on the layouts of the release build: `gather_slice` with 28 checks passed (`--record`) and 29 (`--release`), `gather_engine` with 29 checks passed (`--record`) and 30 (`--release`). Release 1.0 is commit `2967044`, whose files built and judged both layouts; later commits change only
-documents and run records. The release build and what is still open are below.
+**Status: signed off.** `signoff run` gives SIGNOFF PASS at both levels on the layouts of the second
+release build, which `make signoff` built in one checkout: `gather_slice` with 29 checks passed
+(`--release`) and `gather_engine` with 29 checks passed (`--record`) and 30 (`--release`). Release 1.0
+is commit `5f8084e`, whose files built and judged both layouts; later commits change only documents
+and run records. The release build and what is still open are below.
 
 ## Targets and results
 
-The figures come from the release build (`runs/release_1_0.rst`): both levels built by `make signoff`
-in a clean checkout, with the checkout moved forward during the run as that record gives, and the
-whole sign-off runs on commit `2967044`: `signoff run signoff/gather_slice.toml` on the slice's ECO
-database and `signoff run signoff/gather_engine.toml` on the top's ECO database. Flat timing, the
-scan shift simulation, the Vt reports and the project's other scripts ran on the same outputs. SRAM
-timing and power rest on the kit's typical-only fakeram views, so those figures are estimates.
+The figures come from the second release build (`runs/release_1_0.rst`): `make signoff` in the
+release checkout, with the checkout moved forward during the run as that record gives, and the whole
+sign-off runs on commit `5f8084e`: `signoff run signoff/gather_slice.toml` on the slice's ECO database
+and `signoff run signoff/gather_engine.toml` on the top's ECO database. Flat timing, the scan shift
+simulation, the Vt reports and the project's other scripts ran on the same outputs. SRAM timing and
+power rest on the kit's typical-only fakeram views, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | slice setup +32.2 ps at SS; top +37.0 ps at SS; flat across both levels +23.2 ps at SS | sign-off, flat timing |
-| Hold | slack >= 0 at every corner | slice +22.1 ps at SS, +8.1 ps at FF; top +12.8 ps at SS, +4.5 ps at FF; flat +22.7 ps at SS, +4.5 ps at FF | sign-off, flat timing |
+| Core clock | 900 MHz (1.111 ns) | slice setup +32.2 ps at SS; top +9.2 ps at SS; flat across both levels +4.7 ps at SS | sign-off, flat timing |
+| Hold | slack >= 0 at every corner | slice +22.1 ps at SS, +8.1 ps at FF; top +31.0 ps at SS, +7.2 ps at FF; flat +24.8 ps at SS, +7.2 ps at FF | sign-off, flat timing |
+| Port registers' clock | within 5% of the period of the mean | top 41.4 ps at SS, 43.3 ps at FF (limit 55.55 ps) | sign-off |
 | Sustained throughput | >= 3.0 leaf values a cycle | 3.813 (`bench_leaf_per_cycle`, 16 combiner rows, queue depth 48) | bench, workload |
 | Peak throughput | 1.0 value beat a cycle | 1.0 (`bench_peak_beats_per_cycle`) | bench, peak |
 | Request latency | <= 7 core cycles to the reorder buffer | 6 on every slice, for every conflict-free request | `make request-latency` |
@@ -37,13 +41,13 @@ timing and power rest on the kit's typical-only fakeram views, so those figures 
 | Bench | every run passes | 12 of 12 on the RTL; every gate-level run on both netlists of both levels | bench, gatesim |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | mutants |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | coverage |
-| SLVT share | <= 25% of instances per level | slice 0%, top 4 cells (0.0%) | Vt report, final netlists (`runs/*_vt.txt`) |
+| SLVT share | <= 25% of instances per level | slice 0%, top 5 cells (0.0%) | Vt report, final netlists (`runs/*_vt.txt`) |
 | Banned cells | 0 | 0 at both levels | Vt report, final netlists |
 | Static IR drop | top 2.0%, slice 1.0%, 3% in all | slice 0.47% VDD, 0.51% VSS; top 1.48% VDD, 1.62% VSS (with the four slices' power); 2.13% summed | sign-off |
 | Size | ~104,000 cells, 17 SRAMs | see below | sign-off |
 | Top outline | notch 0.35 W x 0.40 H, at most 61,644.25 um2 | 326.16 x 189.00 um, 61,644 um2 bounding box; slice 74.76 x 88.56 um | floorplan, sign-off |
 | Routing | slice to M6, top to M7 | 0 overflow, 0 router violations, 0 DRC and LVS clean at both levels | sign-off |
-| Power | (no limit) | slice 23.5 mW; top 151.6 mW with the four slices, at TT on the workload | sign-off |
+| Power | (no limit) | slice 23.5 mW; top 151.7 mW with the four slices, at TT on the workload | sign-off |
 
 Cells per level, from the same runs. Synthesized counts include buffers and ties; logic counts leave
 them out, as the size check and `all_levels_cells` count; placed counts are the standard cells of the
@@ -52,8 +56,8 @@ final netlist without taps, fill and decap.
 | Level | Synthesized | Logic | Placed |
 |---|---|---|---|
 | `gather_slice` (each of four) | 5,594 | 5,189 | 6,846 |
-| `gather_engine` (own logic) | 51,690 | 46,470 | 53,665 |
-| engine in all | 74,066 | 67,226 (`all_levels_cells`) | 81,049 |
+| `gather_engine` (own logic) | 51,690 | 46,470 | 54,315 |
+| engine in all | 74,066 | 67,226 (`all_levels_cells`) | 81,699 |
 
 The engine has 17 SRAM macros: three in each slice and five in the top.
 
@@ -61,45 +65,47 @@ The engine has 17 SRAM macros: three in each slice and five in the top.
 
 Closed:
 
-- `gather_slice`: SIGNOFF PASS (28 checks passed) on its ECO database, with `--record` and again with
-  `--release`; the scan shift simulation of both chains (1,066 and 1,067 flops) and the Vt report
-  pass on its routed netlist.
-- `gather_engine`: SIGNOFF PASS (29 checks passed) on its ECO database with `--record`, among them timing in both
-  modes at every corner, IR drop, slew, DRC, LVS, equivalence with the synthesized netlist and with
-  the RTL, the gate-level runs and the mutants; 30 checks pass with `--release`. Flat timing across
-  both levels passes at both corners, and the scan shift simulation through the top and the slices
-  (`make scan-gather_engine`) passes: 9 chains, 17,833 scan flops (211, and 2,202 to 2,204 a chain).
+- `gather_slice`: SIGNOFF PASS on its ECO database: 29 checks passed in `make signoff` and again with
+  `--release` (28 with `--record` in the first release build, on the same database); the scan shift
+  simulation of both chains (1,066 and 1,067 flops) and the Vt report pass on its routed netlist.
+- `gather_engine`: SIGNOFF PASS (29 checks passed) on its ECO database with `--record`, among them
+  timing in both modes at every corner, port skew, IR drop, slew, DRC, LVS, equivalence with the
+  synthesized netlist and with the RTL, the gate-level runs and the mutants; 30 checks pass with
+  `--release`. Flat timing across both levels passes at both corners. The scan shift simulation through the top and the slices
+  (`make scan-gather_engine`) on this build's final netlist started at 01:37 and had not ended when
+  this README was written; in the first release build it passed (9 chains, 17,833 scan flops).
+- The top was placed, routed and judged against the final slice views in one build folder, so `make
+  handoff` builds both levels' views from the signed-off databases (the engine's folder 422 MB: GDS 106.2 MB, SPEF 101.3 MB a corner, Liberty 0.57 MB a corner, LEF 118 kB; the slice's 64 MB; `make handoff` at 02:22 on the release build).
 - The bench on the RTL (12 runs), coverage, mutants (27 of 30), the four-state reset check
   (`make reset-xcheck`), the request latency check (`make request-latency`), the queue fill check
-  (`make queue-fill`), the reference model's self-test, the cell list and Vt reports, constraints for
-  both levels and modes, and the hand-off views (`make handoff`, listed in the integration notes).
-- CI on a clean clone of commit `9f96baf` with an empty HOME (`NUM_CORES=4`): exit 0 in 15 minutes.
+  (`make queue-fill`), the reference model's self-test, the cell list and Vt reports, and constraints
+  for both levels and modes.
+- CI on a clean clone of commit `e4ffe58` with an empty HOME (`NUM_CORES=4`): exit 0 in 17 minutes.
+  A run on `5f8084e`, which changed the Makefile and `scripts/restamp`, had not ended when this README
+  was written.
 
 Open:
 
-- Hand-off views of the top: `make handoff` built the slice's views, and refused the engine's, because
-  the signed-off top is a copy outside the build folder whose files sign-off's report does not list, so
-  the hand-off cannot prove them to be the judged ones. A rebuild inside the build folder closes this.
-- Reproducibility of the top: the signed-off top was placed and routed against the slice views of the
-  first slice ECO round and then judged against the final ones (`runs/release_1_0.rst`). `make
-  signoff` at this commit rebuilds the top from placement against the final views; that rebuild was
-  started and stopped for time, so its layout has not been signed off.
 - Three mutants of the top survive, each with its reason in `runs/release_1_0.rst`: two break the third
   and fourth request arrival of a slice's queue in one cycle, which the expander never sends (review
   row W1), and one drops a reset that another register's reset makes redundant. The score meets its
   bar.
 - Limits kept as locked although they differ from the sheet's estimates: the slice's `cells` figure
   (44,000 against about 22,000).
-
+- The top's setup margin at SS is +9.2 ps, against +37.0 ps in the first release build, whose top was
+  placed against other slice views (+7.8 ps in this build's sign-off run before the ECO's port-register
+  step). It passes, but leaves little for a change of the slice views.
 
 ## Release 1.0
 
-Release 1.0 is commit `2967044`. `runs/release_1_0.rst` records its build: a clean-checkout `make
-signoff` at 8 threads, started at 15:15 UTC, with the start and end of each stage, the checkout's
-moves during the run, each level's verdict, the main figures, the worst paths and what failed or went
-unchecked. `make handoff` collects the views that chip integration receives (GDS, netlists with and
-without physical cells, SPEF per corner, SDC per mode, LEF and Liberty at slow, fast and typical for
-both levels), as the integration notes list them.
+Release 1.0 is commit `5f8084e`. `runs/release_1_0.rst` records its build: `make signoff` at 8
+threads in the release checkout, started at 21:32 UTC, with the start and end of each stage, the
+checkout's moves during the run, each level's verdict, the main figures, the worst paths and what
+failed or went unchecked. The first release build, whose top was judged against views other than the
+ones it was placed against, is kept in `runs/release_first_build.rst`. `make handoff` collects the
+views that chip integration receives (GDS, netlists with and without physical cells, SPEF per corner,
+SDC per mode, LEF and Liberty at slow, fast and typical for both levels), as the integration notes
+list them.
 
 ## Layout of the repository
 
