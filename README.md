@@ -15,7 +15,8 @@ and the notch for the decompressor in the northeast corner. The routed slice is 
 `runs/gather_slice_final.png`.
 
 **Status: signed off.** `signoff run` gives SIGNOFF PASS at both levels on the layouts of the second
-release build, which `make signoff` built in one checkout: `gather_slice` with 29 checks passed
+release build, which `make signoff` built in one checkout (the top's last ECO and its sign-off steps
+were run one by one, as `make signoff` runs them, after the build's first top sign-off failed): `gather_slice` with 29 checks passed
 (`--release`) and `gather_engine` with 29 checks passed (`--record`) and 30 (`--release`). Release 1.0
 is commit `5f8084e`, whose files built and judged both layouts; later commits change only documents
 and run records. The release build and what is still open are below.
