@@ -81,9 +81,10 @@ Closed:
   (`make reset-xcheck`), the request latency check (`make request-latency`), the queue fill check
   (`make queue-fill`), the reference model's self-test, the cell list and Vt reports, and constraints
   for both levels and modes.
-- CI on a clean clone of commit `e4ffe58` with an empty HOME (`NUM_CORES=4`): exit 0 in 17 minutes.
-  A run on `5f8084e`, which changed the Makefile and `scripts/restamp`, had not ended when this README
-  was written.
+- CI on a clean clone of commit `5f8084e` (the release) with an empty HOME (`NUM_CORES=4`): exit 0 in
+  16 minutes (956 s): bench, mutants, coverage, reset, request latency and queue fill checks, the
+  slice flow through global placement with its flow checks, and early sign-off of both levels (PARTIAL,
+  every judged check passing).
 
 Open:
 
