@@ -475,8 +475,9 @@ would count the clock port's driver into every arc. The setup exception on ``sca
 the flow's own sessions use, is also removed, so that the model keeps the setup arc that shift mode
 is timed with. The clocks are propagated, so the models contain the engine's clock insertion delay.
 
-Note that ``scan_en`` reaches the slices late. In the models of run 7 its setup time to ``clk`` is
-3.93 ns at the slow corner, 2.86 ns at typical and 2.29 ns at fast. The 10 ns shift period covers
+Note that ``scan_en`` reaches the slices late. In the models of the second release build its setup
+time to ``clk`` is 3.44 ns at the slow corner, 2.44 ns at typical and 1.90 ns at fast (0.64, 0.45 and
+0.35 ns to ``ctl_clk``). The 10 ns shift period covers
 this, but ``scan_en`` cannot be switched at the functional clock rate.
 
 Every Liberty file of both levels is an estimate. The kit has typical views only for its SRAM macros
