@@ -126,8 +126,8 @@ setup +287.9 ps, hold +7.2 ps. Mutants 27 of 30 (bar 26), 20 of 20 in control lo
 runs on the RTL and every gate-level run; coverage 99.7% lines and 99.2% branches. The scan shift
 simulation of the slice passes on both chains (1,066 and 1,067 flops); the reset, request latency
 and queue fill checks pass. The scan shift simulation of the top
-through the slices on this build's final netlist started at 01:37 and had not ended when this
-record was written.
+through the slices on this build's final netlist (01:37 to 03:28) passes: 9 chains, 17,833 scan
+flops (211 in the ``ctl_clk`` chain, 2,202 to 2,204 in each of the others), 18,089 shift cycles.
 
 Worst paths from sign-off's reports (``scripts/path_summary``, ps):
 

@@ -73,8 +73,8 @@ Closed:
   timing in both modes at every corner, port skew, IR drop, slew, DRC, LVS, equivalence with the
   synthesized netlist and with the RTL, the gate-level runs and the mutants; 30 checks pass with
   `--release`. Flat timing across both levels passes at both corners. The scan shift simulation through the top and the slices
-  (`make scan-gather_engine`) on this build's final netlist started at 01:37 and had not ended when
-  this README was written; in the first release build it passed (9 chains, 17,833 scan flops).
+  (`make scan-gather_engine`, 01:37 to 03:28) passes on this build's final netlist: 9 chains, 17,833
+  scan flops (211, and 2,202 to 2,204 a chain), 18,089 shift cycles.
 - The top was placed, routed and judged against the final slice views in one build folder, so `make
   handoff` builds both levels' views from the signed-off databases (the engine's folder 422 MB: GDS 106.2 MB, SPEF 101.3 MB a corner, Liberty 0.57 MB a corner, LEF 118 kB; the slice's 64 MB; `make handoff` at 02:22 on the release build).
 - The bench on the RTL (12 runs), coverage, mutants (27 of 30), the four-state reset check
