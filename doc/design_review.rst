@@ -169,6 +169,59 @@ Reading of the landed design
      - ``+test=hotspot`` (leaves of many rows in one slice, queue occupancy counted at the slice ports);
        ``+test=workload``
 
+Release 1.1 plan: spare cells
+-----------------------------
+
+A reading of the release 1.1 plan (spare cells at both levels and the top's setup margin) before the
+work. Each finding changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``make signoff`` runs sign-off without ``--record``, so its ``record`` check holds every main
+       figure to the committed record. Spares and the hold clean-up move cell area, power, wire length
+       and endpoints past 2%, so the first clean build fails ``record`` at the slice, and the top's
+       ``levels`` check with it, as release 1.0's build did.
+     - high
+     - Both levels are recorded with ``--record`` on the development build that passes, the record is
+       committed, and only then does the clean ``make signoff`` of that commit start.
+     - The clean build's ``record`` check at both levels (run record of release 1.1)
+   * - V2
+     - The kit has no scan flip-flop with a reset pin and its resettable flip-flops have no scan input,
+       so a "scan flip-flop with reset" spare cannot exist. A spare check that fails every spare whose
+       inputs are not all tied, or whose output is loaded, fails every spare flip-flop on a chain and on
+       the tree.
+     - medium
+     - Spare flip-flops are SDFHx1 only, and a reset is built from a spare gate at D. The check judges
+       gates and flip-flops by their own rules: a flip-flop's D tied, its clock from ``clk``, its SE
+       from ``scan_en``, its output to the next scan input only (specification, `Spare cells`).
+     - ``scripts/spare_check`` on both levels' final databases (``make spares-gather_slice``,
+       ``make spares-gather_engine``) and its failing case (``make spares-broken``)
+   * - V3
+     - The chains are stitched after the first global placement, without pins. Spare flip-flops made
+       after global placement, as is usual for gates, miss the chains, and the scan shift simulation and
+       the floorplan check then fail on scan flip-flops outside any chain.
+     - high
+     - The spare clusters are made in the stitching step, before the chains are cut, with the
+       flip-flops' clock pins on ``clk``, so the stitching chains them like any other.
+     - The scan shift simulation of each level's final netlist, whose chains hold the spare flip-flops
+       (``make scan-gather_slice``, ``make scan-gather_engine``), and the floorplan check
+   * - V4
+     - The top's ECO sizes the driver of any non-clock net over its slew target to a larger cell of
+       the same family. A chained spare flip-flop driving a long hop qualifies, and the spare check
+       then fails a sound build on a resized spare.
+     - medium
+     - Spare flip-flops are dont_touch from the end of the clock tree stage, and the ECO's sizing
+       skips dont_touch drivers. Gates and tie cells are dont_touch from the start.
+     - ``scripts/spare_check``'s resized and dont_touch rules on both levels' final databases
+
 Known weaknesses
 ----------------
 

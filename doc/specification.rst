@@ -358,7 +358,9 @@ The sheet planned about 22,000 cells for the slice and 16,000 for the top's own 
 synthesis with the approved list gave the slice 4,547 cells at a queue depth of 32, with 1,605
 flip-flops, because a slice holds little state beyond its queue (review finding R6). The depth was
 then set to 48, the top of the accepted range of 16 to 48 and the nearest to the planned size, and the
-slice synthesizes to 5,600 cells with 2,133 flip-flops, about 6,700 as placed with taps. The top's own
+slice synthesizes to 5,600 cells with 2,133 flip-flops, about 6,700 as placed with taps. The slice's
+planned size is corrected to that figure, about 5,600 cells, and its cell limit is twice it, 11,200
+(until release 1.0 it was 44,000, twice the sheet's 22,000). The top's own
 logic came out larger than planned, at about 59,000 cells in the first synthesis, most of it in flip-flop
 storage: the reorder combiner (16 open rows of four lanes), the output packer's beat FIFO and the input
 FIFO. With the smaller FIFOs of the current RTL and the combiner at its
@@ -479,6 +481,85 @@ writes a list of buffers and inverters at x4 and above (26 a flavour), and the t
 repair and any clock ECO use only that. DFFHQx4 and DFFLQx4 are also kept out of synthesis because they
 have no scan twin. ``scripts/vt_report`` reports banned instances and the Vt mix of a netlist, and
 fails on a banned instance or on more than 25% SLVT.
+
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.1 on, so that a fix after tape-out changes metal only.
+They are made by script as a step of the flow (``flow/lib/spares.tcl``, with each level's plan in
+``flow/LEVEL/spare_plan.tcl``) and checked on the final database by ``scripts/spare_check``.
+
+**Mix.** A cluster holds 19 cells, 2.36 um\ :sup:`2`, all RVT from the approved list: two INVx2, an
+INVx4, a BUFx2 and a BUFx4; one each of NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, XNOR2x1, AOI22x1,
+OAI22x1 and AO22x1 (the kit has no two-input multiplexer, and AO22 with an inverter on one select
+serves as one); two scan flip-flops SDFHx1; and three TIELOx1 tie cells. The gates cover the usual
+fixes of a term in a condition (invert, gate, combine, select) at drives of x1 to x4, which drive a
+few local loads; a fix that needs more drive or a long wire takes a buffer of the cluster too.
+
+**Count and place.** About 1.5% of each level's placed cells, more where fixes are likeliest, where
+the control and sequencing logic is, whose conditions a late change most often touches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Drawn to a unit's cells
+     - Spread
+     - Cells (gates, flip-flops, tie cells)
+   * - ``gather_slice``
+     - 6
+     - request queue 2, value lane 1, offset lane 1
+     - 2
+     - 114 (84, 12, 18)
+   * - ``gather_engine``
+     - 40
+     - level sequencer 4, control registers 3, range expander 4, output packer 3
+     - 26
+     - 760 (560, 80, 120)
+
+A unit's clusters sit at the centroids of its cells after the flow's first global placement, the cells
+cut into as many groups of equal size, each cut across the longer side of the group's extent. The
+spread clusters are placed the same way over all of the level's standard cells, so that they follow
+the logic and not the empty corners of the core. Each cluster takes the candidate point nearest to its
+centroid that is at least 4 um from every cluster already placed. A candidate point lies in a row, at
+least 4 um from a row's end, from every macro (the slices at the top) and from every placement
+blockage (the notch), so no cluster sits under a macro or in the notch.
+
+**Ties.** Every functional input of a spare (all gate inputs, a flip-flop's D) is held low by a tie
+cell of its own cluster, at most 11 inputs a tie cell, and every gate output stays unconnected. A fix
+cuts an input's wire to the tie and joins it to the new net in metal; the output is joined the same
+way. Tie cells and tie nets are dont_touch from the start, and so are the gates, so that no repair
+sizes, moves across the die or removes them.
+
+**Flip-flops, clock and scan.** The kit's scan flip-flops (SDFH) have no reset pin and its
+resettable flip-flops no scan input, so the spare flip-flops are SDFHx1 only; a fix that needs a reset
+builds it from a spare gate at D (an AND2 with the reset's inverse, or a NOR2), as the RTL's
+synchronous resets are built. Each spare flip-flop's clock pin is on ``clk`` from the start: it is made
+before the clock tree, so that the tree builder clusters it into a leaf like any register, and a fix
+needs no clock wiring. The cost is a sink for each spare flip-flop (12 in a slice beside about 2,150
+registers, 80 at the top beside about 8,100) and its clock pin's switching power; the figures of the
+build that carries them are in its run record. Spare flip-flops are clocked by ``clk`` only: a fix in
+the control registers' ``ctl_clk`` domain can use the spare gates there but no spare flip-flop.
+
+Full scan holds throughout: each spare flip-flop has SE on ``scan_en``, D tied low, and SI and QN on
+a scan chain, since it exists before the stitching, which runs after the first global placement
+(without pins) and chains it by location like any other. A fix that uses one cuts D from its tie and
+joins it to the new logic, and takes the new load from QN, which stays on its chain, so the chain and
+its length are unchanged and the flip-flop is tested like the rest. (The output is QN, so a fix that
+needs Q puts a spare inverter after it.) Flip-flops stay free through placement and the clock tree,
+since a dont_touch sink stops the tree builder and a dont_touch scan input stops the placer's
+buffering, and are dont_touch from the end of the clock tree stage, so that the later repairs and the
+routed-database ECO, whose slew sizing skips dont_touch drivers, leave them as they are.
+
+**Check.** ``scripts/spare_check`` lists the spares of a level's final database by cluster (name, cell,
+location) and fails when a spare is missing, resized or not in the plan, not placed or not dont_touch,
+when a gate's input is not tied to a tie cell of its cluster or its output has a load, when a tie cell
+drives anything but spare inputs of its cluster, or when a flip-flop's D is not tied, its clock does
+not come from ``clk`` through the tree, its SE does not come from ``scan_en`` or its QN drives anything
+but the next scan input (a scan flip-flop's SI, a slice's ``scan_in`` or a ``scan_out`` port, directly
+or through the chain's buffers). ``make spares-broken`` runs it on a copy of the slice's database with
+one fault of each kind, and it must fail, naming each.
 
 Timing budgets
 --------------

@@ -58,7 +58,7 @@ signoff:
 	scripts/side_by_side $(SIGNOFF_LOGS)/slice "$(SUBMAKE) eco-gather_engine" \
 	    "$(SUBMAKE) signoff-run-gather_slice SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)" "$(SUBMAKE) scan-gather_slice" \
 	    "$(SUBMAKE) vt-final-gather_slice" "$(SUBMAKE) reset-xcheck" "$(SUBMAKE) request-latency" \
-	    "$(SUBMAKE) queue-fill"
+	    "$(SUBMAKE) queue-fill" "$(SUBMAKE) spares-gather_slice" "$(SUBMAKE) spares-broken"
 	scripts/side_by_side $(SIGNOFF_LOGS)/engine "$(SUBMAKE) signoff-run-gather_engine SIGNOFF_JOBS=$(SIGNOFF_JOBS)" \
-	    "$(SUBMAKE) scan-gather_engine" "$(SUBMAKE) vt-final-gather_engine"
+	    "$(SUBMAKE) scan-gather_engine" "$(SUBMAKE) vt-final-gather_engine" "$(SUBMAKE) spares-gather_engine"
 	$(SUBMAKE) flat-timing

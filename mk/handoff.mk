@@ -44,6 +44,8 @@ define handoff_common
 	    cp $(3)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1).partial/$(1)_$$corner.spef || exit 1; \
 	done
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1).partial/
+	scripts/spare_check --level $(1) --db $(2)/6_final.odb --out $(HANDOFF_WORK)/$(1)/spares.txt
+	cp $(HANDOFF_WORK)/$(1)/spares.txt $(HANDOFF_DIR)/$(1).partial/$(1)_spares.txt
 	for mode in func shift; do for corner in $(HANDOFF_EXTRACTION); do \
 	    cp $(3)/timing/$$mode/$$corner/effective.sdc $(HANDOFF_DIR)/$(1).partial/$(1)_$${mode}_$${corner}_resolved.sdc || exit 1; \
 	done; done

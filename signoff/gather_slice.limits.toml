@@ -1,7 +1,10 @@
 # gather_slice: the gather-slice partition, placed four times in gather_engine
 kind = "block"
 kit = "asap7"
-cells = 44000
+# The sheet planned about 22,000 cells for the slice. At the largest accepted queue depth (48) it
+# synthesizes to about 5,600, and the specification's corrected plan is that figure. The setting
+# keeps the usual margin over that plan.
+cells = 11200
 
 [timing]
 

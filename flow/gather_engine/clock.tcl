@@ -267,7 +267,24 @@ source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew
 
+# Port registers near the mean (flow/lib/port_clocks.tcl), ahead of the timing repair, so that the
+# hold repair does not pay for a late port register on the port's trunk; then the port budgets again
+source [file join [file dirname [info script]] .. lib port_clocks.tcl]
+set port_clock_worst [port_clocks::worst]
+utl::info FLW 966 [format "Clock tree: port register %s at %.1f ps from its clock's mean." {*}[lreverse $port_clock_worst]]
+if {[port_clocks::move 20.0 8.0 30.0 30 both]} {
+    source $::env(FLOW_SDC_FILE)
+    estimate_parasitics -placement
+    set port_clock_worst [port_clocks::worst]
+    utl::info FLW 966 [format "Clock tree, moves made: port register %s at %.1f ps from its clock's mean." {*}[lreverse $port_clock_worst]]
+}
+
 # Most hold repairs are on the SRAM pins and the scan paths.
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
+
+# Spare flip-flops, free for the tree builder and this stage's repair, are kept from every later
+# repair and from the ECO's sizing
+source [file join [file dirname [info script]] .. lib spares.tcl]
+spares::flops_dont_touch 1

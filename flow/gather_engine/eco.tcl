@@ -155,6 +155,10 @@ proc size_for_slew {net scene margin} {
         return 0
     }
     set inst [get_cells -of_objects $driver]
+    if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+        utl::warn FLW 957 "Net $net: driver [get_full_name $inst] is dont_touch (a spare), not sized."
+        return 0
+    }
     set original [get_property $inst ref_name]
     set before [net_excess $net $scene $margin]
     foreach candidate [stronger_cells $inst] {
@@ -389,143 +393,23 @@ for {set round 1} {$round <= 2} {incr round} {
 
 # Port registers' clock arrival
 # Sign-off holds every register on a port path to within 5% of the period of the clock's mean arrival.
-# The tree can hang a group of them on leaves that sit far from their branch buffer (the offset
-# stream's output registers, 60 ps late in the release rebuild). Each port register that arrives more
-# than the target (ps, slow corner, late arrival) after the mean moves to the nearest leaf net whose arrival is within a tolerance of
-# the mean; both nets are routed again in the round, and the hold round that follows repairs what the
-# earlier clock takes from hold.
+# The clock tree stage already hangs port registers on leaves near the mean (flow/lib/port_clocks.tcl);
+# routing can still move an arrival. Each port register that arrives more than the target (ps, slow
+# corner, late arrival) after the mean moves to the nearest leaf net whose arrival is within a
+# tolerance of the mean; both nets are routed again in the round, and the hold round that follows
+# repairs what the earlier clock takes from hold.
+source [file join [file dirname [info script]] .. lib port_clocks.tcl]
 set port_clock_target 45.0
 set port_clock_tolerance 12.0
 set port_clock_reach 30.0
 set port_clock_fanout 30
+set move_port_clocks {port_clocks::move $::port_clock_target $::port_clock_tolerance $::port_clock_reach $::port_clock_fanout late}
 
-proc register_clock_pin {pin} {
-    set inst [get_cells -quiet -of_objects $pin]
-    if {[llength $inst] != 1 || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
-        return ""
-    }
-    return [get_pins -quiet -of_objects $inst -filter "is_register_clock==1"]
-}
-
-proc port_register_clocks {} {
-    set inputs [lmap port [all_inputs] {
-        if {[regexp {^(clk|ctl_clk|rst_n|ctl_rst_n)$} [get_full_name $port]]} continue
-        set port
-    }]
-    set clocks {}
-    foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -path_delay max] {
-        foreach clock [register_clock_pin [get_property $path endpoint]] {
-            dict set clocks [get_full_name $clock] 1
-        }
-    }
-    foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100000 \
-                      -unique_paths_to_endpoint -path_delay max] {
-        set start [get_property $path startpoint]
-        if {[get_property $start is_register_clock]} {
-            dict set clocks [get_full_name $start] 1
-        }
-    }
-    return [dict keys $clocks]
-}
-
-proc pin_arrival {pin} {
-    return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-# Mean arrival over the registers of each clock, in the session's time unit (ps)
-proc clock_means {} {
-    set sums {}
-    foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
-        if {[register_clock_pin $pin] eq ""} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq ""} continue
-        foreach clock [get_property $pin clocks] {
-            dict lappend sums [get_name $clock] $arrival
-        }
-    }
-    set means {}
-    dict for {clock values} $sums {
-        dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-    return $means
-}
-
-proc port_clock_report {} {
-    set means [clock_means]
-    set worst {0.0 none}
-    foreach pin [port_register_clocks] {
-        set clock [get_name [lindex [get_property [get_pins $pin] clocks] 0]]
-        set over [expr {abs([pin_arrival $pin] - [dict get $means $clock])}]
-        if {$over > [lindex $worst 0]} {
-            set worst [list $over $pin]
-        }
-    }
-    return $worst
-}
-
-proc move_port_clocks {} {
-    set means [clock_means]
-    set dbu [[flow_block] getDbUnitsPerMicron]
-    # Leaf nets: the nets that reach register clock pins, with their driver's place, arrival and load
-    set leaves {}
-    foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
-        if {[register_clock_pin $pin] eq ""} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] != 1 || [dict exists $leaves [get_full_name $net]]} continue
-        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        if {[llength $driver] != 1} continue
-        set clock [get_property $pin clocks]
-        if {[llength $clock] != 1} continue
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        lassign [$inst getLocation] x y
-        dict set leaves [get_full_name $net] [dict create clock [get_name $clock] x $x y $y \
-            arrival [pin_arrival $driver] load [llength [get_pins -of_objects $net]]]
-    }
-    set moved 0
-    set late 0
-    foreach pin [port_register_clocks] {
-        set clock [get_name [lindex [get_property [get_pins $pin] clocks] 0]]
-        set mean [dict get $means $clock]
-        set arrival [pin_arrival $pin]
-        if {$arrival - $mean <= $::port_clock_target} continue
-        incr late
-        set iterm [sta::sta_to_db_pin [get_pins $pin]]
-        lassign [[$iterm getInst] getLocation] x y
-        set old [[$iterm getNet] getName]
-        set best ""
-        set best_cost 1e30
-        dict for {net leaf} $leaves {
-            if {$net eq $old || [dict get $leaf clock] ne $clock} continue
-            if {[dict get $leaf load] >= $::port_clock_fanout} continue
-            set offset [expr {[dict get $leaf arrival] - $mean}]
-            if {abs($offset) > $::port_clock_tolerance} continue
-            set distance [expr {(abs([dict get $leaf x] - $x) + abs([dict get $leaf y] - $y)) / double($dbu)}]
-            if {$distance > $::port_clock_reach} continue
-            set cost [expr {abs($offset) + 0.5 * $distance}]
-            if {$cost < $best_cost} {
-                set best $net
-                set best_cost $cost
-            }
-        }
-        if {$best eq ""} {
-            utl::warn FLW 962 [format "Port register %s arrives %.1f ps after the mean, no leaf within reach." $pin [expr {$arrival - $mean}]]
-            continue
-        }
-        $iterm disconnect
-        $iterm connect [[flow_block] findNet $best]
-        dict set leaves $best load [expr {[dict get $leaves $best load] + 1}]
-        incr moved
-        utl::info FLW 963 [format "Port register %s: %.1f ps after the mean on %s, moved to %s (leaf at %+.1f ps)." \
-            $pin [expr {$arrival - $mean}] $old $best [expr {[dict get $leaves $best arrival] - $mean}]]
-    }
-    utl::info FLW 964 "$moved of $late late port registers moved to another leaf."
-}
-
-set port_clock_worst [port_clock_report]
+set port_clock_worst [port_clocks::worst]
 utl::info FLW 965 [format "ECO start: port register %s at %.1f ps from its clock's mean." [lindex $port_clock_worst 1] [lindex $port_clock_worst 0]]
 if {[lindex $port_clock_worst 0] > $port_clock_target} {
-    eco_round port_clock move_port_clocks
-    set port_clock_worst [port_clock_report]
+    eco_round port_clock $move_port_clocks
+    set port_clock_worst [port_clocks::worst]
     utl::info FLW 965 [format "ECO port_clock: port register %s at %.1f ps from its clock's mean." [lindex $port_clock_worst 1] [lindex $port_clock_worst 0]]
 }
 

@@ -6,6 +6,11 @@
 
 source [file join [file dirname [info script]] .. lib setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
+
+# Spare clusters first, so that the spare flip-flops are chained with the rest
+source [file join [file dirname [info script]] spare_plan.tcl]
+spares::insert $spare_anchors $spare_spread clk scan_en
 
 set control_flops [scan::flops_of_clock ctl_clk]
 set core_flops [scan::flops_of_clock clk]

@@ -59,6 +59,12 @@ export SCAN_ENABLE_PORT = scan_en
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/stitch.tcl
+# The spare clusters, made before the stitching and LOCKED through the main global placement, are
+# legalized with the rest after it (flow/lib/spares.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/spares_release.tcl
+# The port buffers are named: in release 1.0's final netlists most of them were hold cells (HB1xp67,
+# HB3xp67), which put up to 100 ps on every path through the port.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
