@@ -219,7 +219,9 @@ work. Each finding changed the plan.
        then fails a sound build on a resized spare.
      - medium
      - Spare flip-flops are dont_touch from the end of the clock tree stage, and the ECO's sizing
-       skips dont_touch drivers. Gates and tie cells are dont_touch from the start.
+       passes every spare by name. Gates and tie cells are dont_touch from the start. OpenROAD's hold
+       repair stops on a dont_touch flip-flop's scan path, so the flip-flops are free while the global
+       route stage repairs and while the ECO edits (specification, `Spare cells`).
      - ``scripts/spare_check``'s resized and dont_touch rules on both levels' final databases
 
 Known weaknesses

@@ -322,6 +322,32 @@ The engine has nine scan chains. Chain 0 holds the ``ctl_clk`` flip-flops, and c
 ``clk`` flip-flops, each a top-level segment followed by one chain of one slice. ``scan_en`` also
 drives the test enable of every clock gate. In shift mode both clocks run at 100 MHz.
 
+Spare cells
+-----------
+
+From release 1.1 both levels carry spare cells for fixes that change metal only (specification,
+`Spare cells`). A cluster holds 19 RVT cells from the approved list: two INVx2, an INVx4, a BUFx2, a
+BUFx4, one each of NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, XNOR2x1, AOI22x1, OAI22x1 and AO22x1, two
+SDFHx1 scan flip-flops and three TIELOx1 tie cells. Each slice has 6 clusters (two at the request
+queue, one at each lane, two spread over its logic), and the top 40 (four at the level sequencer,
+three at the control registers, four at the range expander, three at the output packer and 26 spread
+over its logic), none under a macro or in the notch. Every spare is named ``spare_cNN_KIND``, its tie
+cells ``spare_cNN_tie_K``, and ``make handoff`` writes each level's list with every cell's place
+(``LEVEL_spares.txt``, from ``scripts/spare_check``).
+
+A metal-only fix uses them so:
+
+- A gate: cut the input's wire to its cluster's tie cell and join the input to the new net, and join
+  the open output to the new load. The tie cell keeps holding the inputs that stay unused.
+- A flip-flop: its clock is already on ``clk`` (a leaf of the tree), SE on ``scan_en``, and SI and QN
+  on a scan chain. Cut D from the tie and join it to the new logic, and take the new load from QN,
+  which stays on its chain, so the chain and its length stay as they are. The output is QN: a fix
+  that needs Q uses a spare inverter. There is no reset pin: a reset is built from a spare gate at D.
+  Spare flip-flops are on ``clk`` only; a fix in the ``ctl_clk`` domain has spare gates but no spare
+  flip-flop.
+- The spares are dont_touch in the database, and the ECO clears that on the cells it uses. A fix
+  should take spares from the nearest cluster, since the new wires are the fix's delay.
+
 Approved cell list
 ------------------
 
@@ -414,6 +440,9 @@ that sign-off extracted from it. Each level's views are written to ``build/hando
        connections of every cell.
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - Sign-off's extraction for each corner.
+   * - ``LEVEL_spares.txt``
+     - The spare cells by cluster: name, cell, place and placement status, from the spare check, which
+       must pass for the hand-off to be written.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The constraints of functional and shift mode, as the project writes them.
    * - ``LEVEL_MODE_CORNER_resolved.sdc``

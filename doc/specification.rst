@@ -549,8 +549,11 @@ joins it to the new logic, and takes the new load from QN, which stays on its ch
 its length are unchanged and the flip-flop is tested like the rest. (The output is QN, so a fix that
 needs Q puts a spare inverter after it.) Flip-flops stay free through placement and the clock tree,
 since a dont_touch sink stops the tree builder and a dont_touch scan input stops the placer's
-buffering, and are dont_touch from the end of the clock tree stage, so that the later repairs and the
-routed-database ECO, whose slew sizing skips dont_touch drivers, leave them as they are.
+buffering, and are dont_touch from the end of the clock tree stage. OpenROAD's hold repair stops
+(RSZ-3009) rather than passing by a scan path out of a dont_touch flip-flop, and its buffer insertion
+cannot reconnect a dont_touch pin, so the flip-flops are free again while the global route stage
+repairs and while the routed-database ECO edits, and kept after each. The ECO's slew sizing passes
+every spare by name, and the spare check confirms on the final database that no spare was resized.
 
 **Check.** ``scripts/spare_check`` lists the spares of a level's final database by cluster (name, cell,
 location) and fails when a spare is missing, resized or not in the plan, not placed or not dont_touch,

@@ -122,6 +122,9 @@ export HOLD_SLACK_MARGIN = 15
 # at 25% seven still did (0.39 ns).
 export SLEW_MARGIN = 40
 export CAP_MARGIN = 25
+# Spare flip-flops are free while the global route stage repairs (flow/lib/spares_free.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/spares_free.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/spares_keep.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -14,6 +14,11 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join $eco_dir .. lib setup.tcl]
+# Spare flip-flops are free while the ECO edits, since OpenROAD's hold repair and buffer insertion stop
+# on a dont_touch pin rather than passing it by (flow/lib/spares_free.tcl), and are kept again before
+# the database is written. The ECO's own sizing passes spares by name.
+source [file join [file dirname [info script]] .. lib spares.tcl]
+spares::flops_dont_touch 0
 source $::env(FASTROUTE_TCL)
 
 set slew_scene slow
@@ -155,8 +160,8 @@ proc size_for_slew {net scene margin} {
         return 0
     }
     set inst [get_cells -of_objects $driver]
-    if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
-        utl::warn FLW 957 "Net $net: driver [get_full_name $inst] is dont_touch (a spare), not sized."
+    if {[spares::is_spare [sta::sta_to_db_inst $inst]] || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+        utl::warn FLW 957 "Net $net: driver [get_full_name $inst] is a spare or dont_touch, not sized."
         return 0
     }
     set original [get_property $inst ref_name]
@@ -449,4 +454,5 @@ if {[llength $failures]} {
     utl::error FLW 944 "ECO left [join $failures {, }]."
 }
 
+spares::flops_dont_touch 1
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

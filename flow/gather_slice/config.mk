@@ -96,6 +96,9 @@ export HOLD_SLACK_MARGIN = 8
 # keep 10% clear of the limits.
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
+# Spare flip-flops are free while the global route stage repairs (flow/lib/spares_free.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/spares_free.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/spares_keep.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

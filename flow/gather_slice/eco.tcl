@@ -14,6 +14,11 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join $eco_dir .. lib setup.tcl]
+# Spare flip-flops are free while the ECO edits, since OpenROAD's hold repair and buffer insertion stop
+# on a dont_touch pin rather than passing it by (flow/lib/spares_free.tcl), and are kept again before
+# the database is written.
+source [file join $eco_dir .. lib spares.tcl]
+spares::flops_dont_touch 0
 source $::env(FASTROUTE_TCL)
 
 proc read_extracted {spef} {
@@ -197,4 +202,5 @@ if {$worst_hold < $hold_margin} {
     eco_round hold "repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose"
 }
 
+spares::flops_dont_touch 1
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
