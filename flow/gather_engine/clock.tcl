@@ -279,6 +279,9 @@ if {[port_clocks::move 20.0 8.0 30.0 30 both]} {
     utl::info FLW 966 [format "Clock tree, moves made: port register %s at %.1f ps from its clock's mean." {*}[lreverse $port_clock_worst]]
 }
 
+# Hold margin at the macros' clock pins (hold_margins.tcl)
+source [file join [file dirname [info script]] hold_margins.tcl]
+
 # Most hold repairs are on the SRAM pins and the scan paths.
 repair_timing_helper -max_buffer_percent 30
 detailed_placement

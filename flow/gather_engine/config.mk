@@ -113,8 +113,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
-# Sign-off read an SRAM write pin 9 ps worse than the flow's hold estimate at the fast corner.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 8 ps beyond the SDC's uncertainty, as in the slice. Sign-off read an SRAM write pin
+# 9 ps worse than the flow's hold estimate at the fast corner, so the macros' clock pins get 7 ps more
+# in the flow's sessions (hold_margins.tcl). Release 1.0 repaired every endpoint to 15 ps, and at that
+# margin 1,769 of the top's 9,259 scan hops missed hold before the repair, against 556 at 8 ps.
+export HOLD_SLACK_MARGIN = 8
 
 # Routing
 # Signals up to M7. M8 and M9 carry only the supply. At a margin of 10%, thirty request crossbar

@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join $eco_dir .. lib setup.tcl]
+source [file join $eco_dir hold_margins.tcl]
 # Spare flip-flops are free while the ECO edits, since OpenROAD's hold repair and buffer insertion stop
 # on a dont_touch pin rather than passing it by (flow/lib/spares_free.tcl), and are kept again before
 # the database is written. The ECO's own sizing passes spares by name.

@@ -394,19 +394,22 @@ proc spares::insert {anchors spread clock_port enable_port} {
             lappend made $tie
             incr tie_index
         }
-        # Gates and tie cells are kept from every repair from here on. The flip-flops stay free through
-        # the stitching, placement and the tree (a dont_touch sink stops the tree builder, and a
-        # dont_touch scan input stops the placer's buffering) and are kept from the end of the clock
-        # tree stage.
-        foreach inst $made {
-            if {![spares::is_flop $inst]} {
-                $inst setDoNotTouch 1
-            }
-        }
         spares::place_cluster $made $x $y
         utl::info FLW 970 [format "Spare cluster %s at (%.2f, %.2f) um (%s): %d cells, %d of them tie cells." \
             $cluster $x $y $unit [llength $made] $tie_index]
         incr index
+    }
+    # Supply pins onto the grid's nets, by the rules that the power grid step stored. global_connect
+    # passes dont_touch cells by, so it runs first.
+    global_connect
+    # Gates and tie cells are kept from every repair from here on. The flip-flops stay free through
+    # the stitching, placement and the tree (a dont_touch sink stops the tree builder, and a
+    # dont_touch scan input stops the placer's buffering) and are kept from the end of the clock tree
+    # stage.
+    foreach inst [spares::all] {
+        if {![spares::is_flop $inst]} {
+            $inst setDoNotTouch 1
+        }
     }
     utl::info FLW 971 "Spares: [llength [spares::all]] cells in $index clusters."
 }
