@@ -19,6 +19,7 @@ source [file join $eco_dir hold_margins.tcl]
 # on a dont_touch pin rather than passing it by (flow/lib/spares_free.tcl), and are kept again before
 # the database is written. The ECO's own sizing passes spares by name.
 source [file join [file dirname [info script]] .. lib spares.tcl]
+source [file join [file dirname [info script]] .. lib eco_route.tcl]
 spares::flops_dont_touch 0
 source $::env(FASTROUTE_TCL)
 
@@ -304,7 +305,14 @@ proc eco_round {label edit} {
     }
 
     set drc_report $::env(REPORTS_DIR)/eco_${label}_drc.rpt
-    detailed_route -output_drc $drc_report -verbose 1
+    set changed {}
+    foreach inst [[flow_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && (![dict exists $sizes $name] || [dict get $sizes $name] ne [cell_size $inst])} {
+            lappend changed $inst
+        }
+    }
+    eco_route::route $drc_report $changed
     set violations [drc_count $drc_report]
     if {$violations > 0} {
         utl::error FLW 943 "ECO $label: $violations routing violations left, see $drc_report."

@@ -18,6 +18,7 @@ source [file join $eco_dir .. lib setup.tcl]
 # on a dont_touch pin rather than passing it by (flow/lib/spares_free.tcl), and are kept again before
 # the database is written.
 source [file join $eco_dir .. lib spares.tcl]
+source [file join $eco_dir .. lib eco_route.tcl]
 spares::flops_dont_touch 0
 source $::env(FASTROUTE_TCL)
 
@@ -72,18 +73,39 @@ proc eco_round {label edit} {
     set old_insts {}
     foreach inst [[flow_block] getInsts] {
         if {[$inst getPlacementStatus] in {PLACED}} {
-            lappend old_insts $inst
+            lappend old_insts [list $inst [[$inst getMaster] getName]]
         }
     }
     global_route -start_incremental
 
     uplevel #0 $edit
 
-    foreach inst $old_insts {
-        $inst setPlacementStatus LOCKED
+    # Cells that kept their master keep their place; new and resized ones are legalized around them,
+    # a site clear of their neighbours on each side, so that the neighbours' pins keep their access
+    set locked {}
+    set kept {}
+    foreach entry $old_insts {
+        lassign $entry inst master
+        if {[[$inst getMaster] getName] eq $master} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+            dict set kept [$inst getName] 1
+        }
+    }
+    set changed {}
+    foreach inst [[flow_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $kept [$inst getName]]} {
+            lappend changed $inst
+        }
+    }
+    if {[llength $changed]} {
+        set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
     }
     detailed_placement
-    foreach inst $old_insts {
+    if {[llength $changed]} {
+        set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 0 -right 0
+    }
+    foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
@@ -103,7 +125,7 @@ proc eco_round {label edit} {
     utl::info FLW 942 "ECO $label: $touched nets to route again."
     global_route -end_incremental
 
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_${label}_drc.rpt -verbose 1
+    eco_route::route $::env(REPORTS_DIR)/eco_${label}_drc.rpt $changed
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
@@ -191,6 +213,17 @@ foreach net [get_nets -quiet clknet_*] {
 utl::info FLW 945 "$trunk_over register clock pins on trunk nets over $trunk_slew_limit ps."
 if {$trunk_over > 0} {
     eco_round trunk_clock $trunk_edit
+}
+
+# Setup margin
+# The routed slice can come out short of setup at the slow corner (-2.73 ps in the flow's own
+# extraction of the release 1.1 development build, from the request queue's read pointer to its empty
+# flag). Cells on the failing paths are swapped to a faster Vt or sized up, without new buffers, to
+# the margin, ahead of the hold round.
+set setup_margin 10.0
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst_setup < $setup_margin} {
+    eco_round setup "repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose"
 }
 
 # Hold margin
