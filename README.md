@@ -14,12 +14,12 @@ channel over them, the level queues and reorder buffer macros against the north 
 and the notch for the decompressor in the northeast corner. The routed slice is in
 `runs/gather_slice_final.png`.
 
-**Status: signed off.** `signoff run` gives SIGNOFF PASS at both levels on the layouts of the second
-release build, which `make signoff` built in one checkout (the top's last ECO and its sign-off steps
-were run one by one, as `make signoff` runs them, after the build's first top sign-off failed): `gather_slice` with 29 checks passed
-(`--release`) and `gather_engine` with 29 checks passed (`--record`) and 30 (`--release`). Release 1.0
-is commit `5f8084e`, whose files built and judged both layouts; later commits change only documents
-and run records. The release build and what is still open are below.
+**Status.** Release 1.0 (commit `5f8084e`) is signed off: `signoff run` gives SIGNOFF PASS at both
+levels on the layouts of its second release build (`gather_slice` 29 checks passed with
+`--release`, `gather_engine` 29 with `--record` and 30 with `--release`). Its targets and figures
+are below. Release 1.1, which adds spare cells at both levels and takes out hold cells that the fixed
+causes no longer need, is in development and not signed off: see "Release 1.1" below for what has
+landed, what its development build has reached and what is open.
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ power rest on the kit's typical-only fakeram views, so those figures are estimat
 | SLVT share | <= 25% of instances per level | slice 0%, top 5 cells (0.0%) | Vt report, final netlists (`runs/*_vt.txt`) |
 | Banned cells | 0 | 0 at both levels | Vt report, final netlists |
 | Static IR drop | top 2.0%, slice 1.0%, 3% in all | slice 0.47% VDD, 0.51% VSS; top 1.48% VDD, 1.62% VSS (with the four slices' power); 2.13% summed | sign-off |
-| Size | ~104,000 cells, 17 SRAMs | see below | sign-off |
+| Size | ~104,000 cells (sheet); corrected plan about 74,400 synthesized (4 x 5,600 + 52,000) | engine as placed 81,699 cells (4 x 6,846 + 54,315), 74,066 synthesized; 17 SRAMs | sign-off, cell counts below |
 | Top outline | notch 0.35 W x 0.40 H, at most 61,644.25 um2 | 326.16 x 189.00 um, 61,644 um2 bounding box; slice 74.76 x 88.56 um | floorplan, sign-off |
 | Routing | slice to M6, top to M7 | 0 overflow, 0 router violations, 0 DRC and LVS clean at both levels | sign-off |
 | Power | (no limit) | slice 23.5 mW; top 151.7 mW with the four slices, at TT on the workload | sign-off |
@@ -98,6 +98,27 @@ Open:
   placed against other slice views (+7.8 ps in this build's sign-off run before the ECO's port-register
   step). It passes, but leaves little for a change of the slice views.
 
+## Release 1.1 (in development)
+
+Changes since release 1.0, all in the flow and its checks (the RTL is unchanged):
+
+- Spare cells for fixes that change metal only: 6 clusters of 19 cells in each slice and 40 at the
+  top (14 gates, two SDFHx1 scan flip-flops and three tie cells a cluster, all RVT from the approved
+  list), made by script in the stitching step, inputs tied, outputs open, flip-flops clocked from
+  `clk` and on the scan chains (specification, section Spare cells). `scripts/spare_check` lists them
+  by cluster and fails on a missing, resized, untied, loaded or unchained spare; `make spares-broken`
+  shows it failing on one fault of each kind. `make handoff` writes each level's spare list.
+- Port buffers are BUFx2; the clock tree stage moves port registers far from their clock's mean to a
+  leaf near it before the timing repair; the top repairs hold to 8 ps with 15 ps kept at the macros'
+  clock pins (in release 1.0, 15 ps everywhere put most of the top's hold cells on scan hops).
+  `scripts/hold_census` counts hold cells by what they delay.
+- The slice ECO gained a setup round, and both ECOs retry a detailed route that stops on a pin
+  without access point (DRT-1231).
+- The slice's `cells` limit is 11,200, as the locked limits now give it (44,000 until release 1.0).
+
+The development build and what it has reached are recorded in `runs/release_1_1_development.rst`.
+The clean `make signoff` of the recorded commit, which release 1.1 needs, has not run.
+
 ## Release 1.0
 
 Release 1.0 is commit `5f8084e`. `runs/release_1_0.rst` records its build: `make signoff` at 8
@@ -109,6 +130,10 @@ views that chip integration receives (GDS, netlists with and without physical ce
 SDC per mode, LEF and Liberty at slow, fast and typical for both levels), as the integration notes
 list them.
 
+Release 1.0 is rebuilt from its own commit: `git checkout 5f8084e`, then `make signoff` (and `make
+handoff`) in that checkout. Its commit carries the locked limits of its time, with the slice's `cells`
+at 44,000, and its sign-off runs are judged against those.
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -118,7 +143,7 @@ list them.
 | `tb/` | reference model, its self-test and the top-level bench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level, and shared procedures in `flow/lib` |
-| `scripts/` | cell list, Vt report and excerpts, floorplan check, scan-shift simulation, four-state reset check, request latency, queue fill, flat timing, bump feed points, file dates, layout picture, path summary, hand-off manifest, side-by-side runner |
+| `scripts/` | cell list, Vt report and excerpts, floorplan check, spare check, hold census, scan-shift simulation, four-state reset check, request latency, queue fill, flat timing, bump feed points, file dates, layout picture, path summary, hand-off manifest, side-by-side runner |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
