@@ -2,7 +2,9 @@ Release 1.1 development build: spare cells and the hold clean-up
 =================================================================
 
 This records the development build of release 1.1 in the repository's own checkout, from an empty
-build folder, with every flow stage at 8 threads (``NUM_CORES=8``), as ``make signoff`` runs them.
+build folder, with every flow stage of the build at 8 threads (``NUM_CORES=8``), as ``make signoff``
+runs them. The experiments on the top's clock tree below ran at 4 threads on early slice views and are
+not part of the build.
 Its purpose is to reach sign-off at both levels with the spare cells and the hold changes, and to
 record the main figures (``--record``) that the clean ``make signoff`` of the recorded commit is then
 held to. Every figure below names the step that made it; the clean build has not run yet.
@@ -54,4 +56,114 @@ What failed on the way, and what each failure changed
        its empty flag): the slice ECO gained a setup round.
    * - slice ECO, detailed route
      - DRT-1231 on ``request_queue/entries[691]/SI`` in the first round, twice, on a pin that no edit
-       touched: ``flow/lib/eco_route.tcl``.
+       touched: ``flow/lib/eco_route.tcl``. With that retry the round then stalled at 241 spacing
+       violations after 38 minutes, 240 of them on the existing wires of gated clock nets that carry
+       the tree's double-spacing rules (``CTS_NDR_*``), which the flow's route had left clean. The
+       ECOs now take those rules off before their first round; the whole slice ECO (three rounds)
+       then took 8 minutes and ended at 0 violations.
+
+The slice
+---------
+
+``make slice-views`` (flow to GDS, ECO, views) from 10:47 to 13:38 UTC, the last ECO run 13:29 to
+13:38, at commit ``1b1a1d4``; sign-off with ``--record`` 13:38 to 13:44. The flow's final report read
+setup -2.73 ps at the slow corner; the ECO took it to +20.8 ps and hold at the fast corner from -8.9 ps
+to +7.6 ps:
+
+::
+
+    ECO start, slow: setup -2.73 ps, hold 19.01 ps
+    ECO bank_clock, slow: setup -2.67 ps, hold 13.55 ps
+    ECO setup, slow: setup 20.58 ps, hold 13.55 ps
+    ECO hold, slow: setup 20.84 ps, hold 26.96 ps
+    ECO hold, fast: setup 342.87 ps, hold 7.62 ps
+    SIGNOFF PASS gather_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``gather_slice``)
+     - Release 1.0
+     - Release 1.1 development build
+   * - setup, func, SS / TT / FF (ps)
+     - +32.2 / +338.9 / +386.6
+     - +20.8 / +323.8 / +383.7
+   * - setup, shift, SS (ns)
+     - +6.686
+     - +6.605
+   * - hold, SS / TT / FF (ps)
+     - +22.1 / +16.3 / +8.1
+     - +27.0 / +14.6 / +7.6
+   * - port registers' clock from the mean (ps)
+     - 
+     - 16.5
+   * - clock slew (ps)
+     - 
+     - 25.4
+   * - static IR drop
+     - 0.47% VDD, 0.51% VSS
+     - 0.38%
+   * - cells synthesized / placed
+     - 5,594 / 6,846
+     - 5,594 / 7,020
+   * - cell area (um2), utilization
+     - 1,262.7
+     - 1,278.0, 59.9%
+   * - power at TT on the workload
+     - 23.5 mW
+     - 23.5 mW (clock 0.69 mW)
+   * - Vt mix (final netlist)
+     - 58.5% LVT, 41.5% RVT, 0 SLVT
+     - 52.4% LVT, 47.5% RVT, 3 SLVT cells
+   * - scan flops on chains
+     - 2,133
+     - 2,145 (12 spare flip-flops)
+
+Worst paths from sign-off's reports (``scripts/path_summary``):
+
+.. table:: gather_slice, func mode
+
+   ========  ==========  =============================================  =========================================================  ==========  ==========================================================  ==========  =========
+   Check     Slack (ps)  Startpoint                                     Endpoint                                                   Depth       Largest stage                                               Stage (ps)  Skew (ps)
+   ========  ==========  =============================================  =========================================================  ==========  ==========================================================  ==========  =========
+   setup SS  +20.8       ``request_queue/read_pointer[10]$_SDFF_PP0_``  ``request_queue/empty$_SDFF_PP1_``                         13 + 2 buf  ``request_queue/_5556_/Y (NAND5xp2_ASAP7_75t_R)``           162.5       -38.7
+   setup SS  +49.0       ``request_queue/read_pointer[10]$_SDFF_PP0_``  ``request_queue/read_gate/gate``                           10 + 2 buf  ``request_queue/_5556_/Y (NAND5xp2_ASAP7_75t_R)``           162.5       -93.2
+   setup SS  +70.2       ``request_queue/read_pointer[10]$_SDFF_PP0_``  ``value_lane/validity_cache/cached_address[0]$_DFFE_PP_``  12 + 2 buf  ``request_queue/_5556_/Y (NAND5xp2_ASAP7_75t_R)``           162.5       -44.5
+   hold SS   +27.0       ``value_lane/read_tag[5]$_DFF_P_``             ``value_lane/response_tag[5]$_DFF_P_``                     1           ``value_lane/read_tag[5]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)``  57.8        +33.5
+   hold FF   +7.6        ``fill_writer/validity_data[10]$_DFF_P_``      ``validity_bank/memory``                                   1 + 1 buf   ``hold2014/Y (HB4xp67_ASAP7_75t_R)``                        39.9        +36.1
+   ========  ==========  =============================================  =========================================================  ==========  ==========================================================  ==========  =========
+
+Project checks on the slice's final database and netlist, all passing: ``make spares-gather_slice``
+(``SPARES PASS gather_slice: 6 clusters, 114 cells (84 gates, 12 flip-flops, 18 tie cells)``, the list
+in ``runs/gather_slice_spares.txt``), ``make spares-broken`` (every one of the six planted faults
+reported, exit 1 as required), ``make scan-gather_slice`` (2 chains of 1,072 and 1,073 flops, 2,145
+scan flops, Icarus), ``make vt-final-gather_slice`` (0 banned cells).
+
+Where the slice's hold delay sits (``scripts/hold_census`` on the final database): 675 hold cells,
+9.6% of 7,020, against 601 (8.8% of 6,846) in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Why
+   * - port inputs
+     - 235
+     - The SDC gives every input a minimum delay of 0 after the clock's mean, so a path from a pin to
+       an input register needs the register's hold time and the 8 ps margin beyond the 8 ps hold
+       uncertainty. In release 1.0 the input buffers were themselves hold cells (230 HB3xp67) and
+       gave most of that delay; now they are BUFx2 and a hold cell at the register gives it.
+   * - register to register
+     - 262
+     - Skew between the gated and ungated branches (37 ps of clock skew in sign-off) on short paths
+       such as queue entry to entry.
+   * - macro inputs
+     - 140
+     - The banks' input pins need about 50 ps of hold at every corner.
+   * - scan stitching
+     - 38
+     - Scan hops between neighbours on different gated branches.
+
+The port buffers are 230 BUFx2 and one BUFx8 on the inputs and 79 BUFx2 on the outputs. The slice's
+hold cells did not fall, because its margin was already 8 ps and its input budget needs the delay.

@@ -272,7 +272,9 @@ report_clock_skew
 source [file join [file dirname [info script]] .. lib port_clocks.tcl]
 set port_clock_worst [port_clocks::worst]
 utl::info FLW 966 [format "Clock tree: port register %s at %.1f ps from its clock's mean." {*}[lreverse $port_clock_worst]]
-if {[port_clocks::move 20.0 8.0 30.0 30 both]} {
+# The output streams' and fill router's port registers sit at the die's edges, where a 30 um reach
+# found no leaf near the mean for 146 of them (worst 53.5 ps late), so the top reaches 45 um.
+if {[port_clocks::move 20.0 10.0 45.0 30 both]} {
     source $::env(FLOW_SDC_FILE)
     estimate_parasitics -placement
     set port_clock_worst [port_clocks::worst]

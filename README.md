@@ -92,8 +92,8 @@ Open:
   and fourth request arrival of a slice's queue in one cycle, which the expander never sends (review
   row W1), and one drops a reset that another register's reset makes redundant. The score meets its
   bar.
-- Limits kept as locked although they differ from the sheet's estimates: the slice's `cells` figure
-  (44,000 against about 22,000).
+- Release 1.0 was judged against the slice `cells` limit of its time (44,000); the locked limit is
+  now 11,200.
 - The top's setup margin at SS is +9.2 ps, against +37.0 ps in the first release build, whose top was
   placed against other slice views (+7.8 ps in this build's sign-off run before the ECO's port-register
   step). It passes, but leaves little for a change of the slice views.
@@ -116,8 +116,25 @@ Changes since release 1.0, all in the flow and its checks (the RTL is unchanged)
   without access point (DRT-1231).
 - The slice's `cells` limit is 11,200, as the locked limits now give it (44,000 until release 1.0).
 
-The development build and what it has reached are recorded in `runs/release_1_1_development.rst`.
-The clean `make signoff` of the recorded commit, which release 1.1 needs, has not run.
+The development build (`runs/release_1_1_development.rst`, from an empty build folder at 8 threads)
+has signed off the slice: SIGNOFF PASS with `--record` (28 checks passed) on its ECO database at
+commit `1b1a1d4`, setup +20.8 ps at SS and hold +7.6 ps at FF, 7,020 placed cells, and the spare check
+(6 clusters, 114 cells), its failing case, the scan shift simulation (2,145 scan flops with the 12
+spare flip-flops) and the Vt report pass. `runs/signoff.csv` holds the slice's recorded figures; its
+top rows are still release 1.0's.
+
+Open for release 1.1:
+
+- The top of the development build was started against the final slice views at 13:43 UTC and had
+  not reached its ECO when this was written, so its spares, hold census, setup margin (target at
+  least +20 ps at SS, against +9.2 ps in release 1.0) and sign-off are not yet known, and its figures
+  are not recorded.
+- The clean `make signoff` of the recorded commit, the `--release` runs at both levels and `make
+  handoff` for release 1.1 have not run. The clean build is longer than release 1.0's (the top's scan
+  shift simulation in Icarus alone takes about 110 minutes); a Verilator option for it is being
+  written.
+- The slice's hold cells did not fall (675 against 601): its input budget needs the delay that the
+  hold-cell port buffers gave before (see the run record).
 
 ## Release 1.0
 
