@@ -167,3 +167,39 @@ Where the slice's hold delay sits (``scripts/hold_census`` on the final database
 
 The port buffers are 230 BUFx2 and one BUFx8 on the inputs and 79 BUFx2 on the outputs. The slice's
 hold cells did not fall, because its margin was already 8 ps and its input budget needs the delay.
+
+The top
+-------
+
+``make eco-gather_engine`` against the final slice views from 13:43 UTC, at commit ``544658d`` from
+the clock tree stage on (the first tree, at ``1b1a1d4``, was stopped in global routing for the change
+below). The stitching chained 211 ``ctl_clk`` flip-flops and 9,170 ``clk`` flip-flops, the 80 spare
+flip-flops among them, ahead of the slices' chains; 760 spare cells in 40 clusters.
+
+Port registers at the tree stage (``FLW-0964`` to ``FLW-0966``): the first tree left 146 port
+registers more than 20 ps from the mean with no leaf near the mean within 30 um, the worst
+``packer/off_port/skid_data[121]`` 53.5 ps late (51.5 ps after the moves), the output streams' and
+fill router's registers at the die's edges. With a 45 um reach, 149 of 208 moved and the worst was
+30.2 ps (``fill/beat_data[47]``). The tree then took 1,298 hold buffers.
+
+The slices' clock branches (``FLW-0941``, slow corner): slices 0 to 2 reach their registers 3.7 to
+11.9 ps ahead of the top's register mean; slice 3, under the notch, has no tap early enough and
+arrives 27.8 ps after it (358.3 ps against 330.5 ps), because its branch starts at the clock port's buffer
+on the west edge and crosses the die to the pin. The tree does nothing more about it: the flow's hold and setup repairs
+see the late slice through its timing view, and flat timing judges it.
+
+Global route (14:23): worst setup +3.0 ps in the flow's estimate, 0 overflow. Detailed route
+(14:24 to 15:03): 25,302 violations at its first iteration, 0 at the end, 39 minutes. ECO start
+(15:08) in the flow's extraction: setup +17.3 ps at the slow corner, hold -3.5 ps at the fast corner,
+the worst port register 22.2 ps from the mean (no port-register round needed), no slew pin over its
+limit; then the hold round.
+
+Not run yet
+-----------
+
+The top's ECO was in its hold round when this record was written, so the top's sign-off (with
+``--record``, and its ``levels`` check against the slice's passing run), its spare check, hold census,
+Vt report, the flat timing of both levels and the scan shift simulation through the slices have not
+run, and the top's rows of ``runs/signoff.csv`` are still release 1.0's. The clean ``make signoff`` of
+the recorded commit, the ``--release`` runs and ``make handoff`` for release 1.1 follow once both
+levels are recorded.

@@ -197,3 +197,13 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 0 router, 0 DRC
      - 7,283.8
      - release_1_0
+   * - slice 1.1 development
+     - gather_slice
+     - from an empty build folder with spares; ECO with bank clock, setup and hold rounds; SIGNOFF PASS (``--record``)
+     - +20.8 (sign-off, SS)
+     - 0
+     - +7.6 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 1,278.0
+     - release_1_1_development

@@ -125,14 +125,19 @@ top rows are still release 1.0's.
 
 Open for release 1.1:
 
-- The top of the development build was started against the final slice views at 13:43 UTC and had
-  not reached its ECO when this was written, so its spares, hold census, setup margin (target at
-  least +20 ps at SS, against +9.2 ps in release 1.0) and sign-off are not yet known, and its figures
-  are not recorded.
+- The top of the development build was built against the final slice views from 13:43 UTC: clock
+  tree with the port registers within 30.2 ps of the mean (53.5 ps before the tree stage's moves),
+  detailed route to 0 violations, and the ECO's extraction at its start read setup +17.3 ps at SS
+  and hold -3.5 ps at FF. Its ECO's hold round was still routing when this was written, so the top's
+  sign-off, spare check, hold census, flat timing and scan shift simulation have not run, its
+  figures are not recorded, and the setup target of at least +20 ps at SS (release 1.0: +9.2 ps) is
+  not yet judged.
 - The clean `make signoff` of the recorded commit, the `--release` runs at both levels and `make
   handoff` for release 1.1 have not run. The clean build is longer than release 1.0's (the top's scan
-  shift simulation in Icarus alone takes about 110 minutes); a Verilator option for it is being
-  written.
+  shift simulation in Icarus alone takes about 110 minutes). `scripts/scan_shift_sim` has a
+  `--simulator verilator` option, with cell models written from the kit's Liberty by
+  `scripts/cell_models`; Icarus stays the default, and the Verilator route has not been validated on
+  the top.
 - The slice's hold cells did not fall (675 against 601): its input budget needs the delay that the
   hold-cell port buffers gave before (see the run record).
 
@@ -160,7 +165,7 @@ at 44,000, and its sign-off runs are judged against those.
 | `tb/` | reference model, its self-test and the top-level bench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level, and shared procedures in `flow/lib` |
-| `scripts/` | cell list, Vt report and excerpts, floorplan check, spare check, hold census, scan-shift simulation, four-state reset check, request latency, queue fill, flat timing, bump feed points, file dates, layout picture, path summary, hand-off manifest, side-by-side runner |
+| `scripts/` | cell list, Vt report and excerpts, floorplan check, spare check, hold census, scan-shift simulation and its cell models, four-state reset check, request latency, queue fill, flat timing, bump feed points, file dates, layout picture, path summary, hand-off manifest, side-by-side runner |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
