@@ -131,8 +131,12 @@ views-gather_slice:
 # routed netlist
 .PHONY: scan-gather_slice vt-final-gather_slice signoff-gather_slice
 
+# Scan shift simulation runs in Verilator, on cell models written from the kit's Liberty (about 3 minutes
+# for the top through the slices, against 90 in Icarus); SCAN_SIMULATOR=icarus runs the kit's own models.
+SCAN_SIMULATOR ?= verilator
+
 scan-gather_slice:
-	scripts/scan_shift_sim --top gather_slice $(SLICE_ECO_RESULTS)/6_final.v
+	scripts/scan_shift_sim --simulator $(SCAN_SIMULATOR) --top gather_slice $(SLICE_ECO_RESULTS)/6_final.v
 
 vt-final-gather_slice:
 	scripts/vt_report --top gather_slice $(SLICE_ECO_RESULTS)/6_final.v
@@ -208,10 +212,25 @@ ENGINE_SCAN_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/,fakeram_
 
 .PHONY: scan-gather_engine
 scan-gather_engine:
-	scripts/scan_shift_sim --top gather_engine --clock clk --clock ctl_clk \
+	scripts/scan_shift_sim --simulator $(SCAN_SIMULATOR) --top gather_engine --clock clk --clock ctl_clk \
 	    --block $(SLICE_ECO_RESULTS)/6_final.v $(addprefix --model ,$(ENGINE_SCAN_MODELS)) $(ENGINE_SCAN_NETLIST)
-	scripts/scan_shift_sim --top scan_parent --clock clk --clock ctl_clk --block tests/cases/scan_shift_block.v \
+	scripts/scan_shift_sim --simulator $(SCAN_SIMULATOR) --top scan_parent --clock clk --clock ctl_clk --block tests/cases/scan_shift_block.v \
 	    tests/cases/scan_shift_block_bypassed.v; test $$? -eq 1
+
+# The scan shift simulation's own cases in both simulators: a good block, and a broken chain, swapped
+# outputs and a bypassed block, which must fail with exit 1
+.PHONY: scan-cases
+scan-cases:
+	for simulator in icarus verilator; do \
+	    scripts/scan_shift_sim --simulator $$simulator --top scan_leaf tests/cases/scan_shift_block.v || exit 1; \
+	    for case in broken swapped; do \
+	        scripts/scan_shift_sim --simulator $$simulator --top scan_block tests/cases/scan_shift_$$case.v; \
+	        test $$? -eq 1 || exit 1; \
+	    done; \
+	    scripts/scan_shift_sim --simulator $$simulator --top scan_parent --clock clk --clock ctl_clk \
+	        --block tests/cases/scan_shift_block.v tests/cases/scan_shift_block_bypassed.v; \
+	    test $$? -eq 1 || exit 1; \
+	done
 
 # gather_engine sign-off: the signoff command, then the Vt report of the routed netlist and flat timing
 # across both levels

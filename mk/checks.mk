@@ -21,7 +21,7 @@ bench-ci:
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: model bench-ci reset-xcheck request-latency queue-fill flow-ci early-ci
+ci: model bench-ci reset-xcheck request-latency queue-fill scan-cases flow-ci early-ci
 
 # Four-state reset check on the RTL, and its bad case, which must fail with exit 1
 .PHONY: reset-xcheck
