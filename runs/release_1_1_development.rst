@@ -192,14 +192,31 @@ Global route (14:23): worst setup +3.0 ps in the flow's estimate, 0 overflow. De
 (14:24 to 15:03): 25,302 violations at its first iteration, 0 at the end, 39 minutes. ECO start
 (15:08) in the flow's extraction: setup +17.3 ps at the slow corner, hold -3.5 ps at the fast corner,
 the worst port register 22.2 ps from the mean (no port-register round needed), no slew pin over its
-limit; then the hold round.
+limit. The hold round (15:08 to 15:23) buffered 140 nets and took hold at the fast corner to
++7.2 ps, with setup +17.35 ps at the slow corner, in the flow's extraction:
+
+::
+
+    ECO start, slow: setup 17.33 ps, hold 5.70 ps, slew 285.4 ps at fill/_608_/Y, 0 pins over the limit
+    ECO start, fast: setup 281.47 ps, hold -3.52 ps
+    ECO hold, slow: setup 17.35 ps, hold 20.98 ps
+    ECO hold, fast: setup 281.47 ps, hold 7.18 ps
+
+Sign-off's extraction has not judged the top yet, so whether the setup target of +20 ps at SS is met
+is open; in the flow's extraction it is 2.7 ps short.
+
+The scan shift simulation through the slices, in Verilator (``scripts/scan_shift_sim --simulator
+verilator``), on the top's routed netlist before its ECO with the slice's netlist as the block: PASS,
+9 chains, 17,961 scan flops (the 80 spare flip-flops of the top and 12 in each slice among them), 164
+s. Icarus on a netlist of the same top written at global route took 91 minutes, with the same chain
+lengths.
 
 Not run yet
 -----------
 
-The top's ECO was in its hold round when this record was written, so the top's sign-off (with
+The top's ECO had finished its rounds and was writing its reports when this record was written, so the top's sign-off (with
 ``--record``, and its ``levels`` check against the slice's passing run), its spare check, hold census,
-Vt report, the flat timing of both levels and the scan shift simulation through the slices have not
-run, and the top's rows of ``runs/signoff.csv`` are still release 1.0's. The clean ``make signoff`` of
+Vt report, the flat timing of both levels and the scan shift simulation on the top's final netlist
+have not run, and the top's rows of ``runs/signoff.csv`` are still release 1.0's. The clean ``make signoff`` of
 the recorded commit, the ``--release`` runs and ``make handoff`` for release 1.1 follow once both
 levels are recorded.

@@ -127,17 +127,17 @@ Open for release 1.1:
 
 - The top of the development build was built against the final slice views from 13:43 UTC: clock
   tree with the port registers within 30.2 ps of the mean (53.5 ps before the tree stage's moves),
-  detailed route to 0 violations, and the ECO's extraction at its start read setup +17.3 ps at SS
-  and hold -3.5 ps at FF. Its ECO's hold round was still routing when this was written, so the top's
+  detailed route to 0 violations, and its ECO ended with setup +17.35 ps at SS and hold +7.2 ps at FF in the flow's extraction
+  (at its start +17.3 and -3.5 ps). The ECO was writing its reports when this was written, so the top's
   sign-off, spare check, hold census, flat timing and scan shift simulation have not run, its
   figures are not recorded, and the setup target of at least +20 ps at SS (release 1.0: +9.2 ps) is
   not yet judged.
 - The clean `make signoff` of the recorded commit, the `--release` runs at both levels and `make
-  handoff` for release 1.1 have not run. The clean build is longer than release 1.0's (the top's scan
-  shift simulation in Icarus alone takes about 110 minutes). `scripts/scan_shift_sim` has a
-  `--simulator verilator` option, with cell models written from the kit's Liberty by
-  `scripts/cell_models`; Icarus stays the default, and the Verilator route has not been validated on
-  the top.
+  handoff` for release 1.1 have not run. The scan shift simulation now runs in Verilator on
+  cell models written from the kit's Liberty (`scripts/cell_models`), which shortens the clean build
+  by about an hour and a half; on the development build's routed top before its ECO it passed in 164
+  s (9 chains, 17,961 scan flops, the 80 spare flip-flops among them), and `make scan-cases` (in CI)
+  runs its good and bad cases in both simulators.
 - The slice's hold cells did not fall (675 against 601): its input budget needs the delay that the
   hold-cell port buffers gave before (see the run record).
 
@@ -184,7 +184,7 @@ bash .ci/run
 
 runs `make ci`: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage`
 on the top and `--only lock,design` on the slice, the four-state reset check, the request latency
-check, the queue fill check, the slice flow through global placement with its flow checks, and `signoff run --early` on
+check, the queue fill check, the scan shift simulation's own cases, the slice flow through global placement with its flow checks, and `signoff run --early` on
 both levels. `make signoff` rebuilds both levels to GDS (the slice first, each with its scripted ECO stage) and runs
 the sign-off command and the project's own scripts (scan shift, Vt report, flat timing, four-state
 reset check, request latency, queue fill), with independent steps side by side. It takes hours and is
