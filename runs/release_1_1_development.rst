@@ -211,12 +211,103 @@ verilator``), on the top's routed netlist before its ECO with the slice's netlis
 s. Icarus on a netlist of the same top written at global route took 91 minutes, with the same chain
 lengths.
 
+Project checks on the top's final database (15:27): ``make spares-gather_engine`` gives ``SPARES PASS
+gather_engine: 40 clusters, 760 cells (560 gates, 80 flip-flops, 120 tie cells)`` (the list in
+``runs/gather_engine_spares.txt``); ``make vt-final-gather_engine`` passes with 53,380 standard cells,
+56.3% RVT, 43.7% LVT, 2 SLVT cells and 0 banned (release 1.0: 54,315 cells).
+
+Where the top's hold delay sits (``scripts/hold_census``, final database): 1,595 hold cells, 3.0% of
+53,380, against 3,094 HB4xp67 (5.7% of 54,315) in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Why
+   * - scan stitching
+     - 685
+     - Scan hops whose hold slack is under the 8 ps margin, mostly with little skew; at release 1.0's
+       15 ps three times as many hops needed a cell.
+   * - register to register
+     - 580
+     - Short paths between leaves of different arrival.
+   * - port inputs
+     - 283
+     - The input budget's minimum delay of 0 after the mean, as in the slice.
+   * - macro inputs
+     - 47
+     - The SRAMs' and slices' input pins, which keep 15 ps of hold uncertainty in the flow.
+
+The port buffers are 319 BUFx2 and one BUFx8 on the inputs, and 343 BUFx2 and two BUFx3 on the
+outputs; none is a hold cell (release 1.0: 312 HB3xp67 inputs, 158 HB1xp67 outputs).
+
+Top sign-off with ``--record`` (15:27 to 15:42, commit ``6a99172``):
+
+::
+
+    SIGNOFF PASS gather_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``gather_engine``)
+     - Release 1.0
+     - Release 1.1 development build
+   * - setup, func, SS / TT / FF (ps)
+     - +9.2 / +198.6 / +289.2
+     - +15.5 / +215.9 / +283.2
+   * - setup, shift, SS (ns)
+     - +0.994
+     - +1.023
+   * - hold, SS / TT / FF (ps)
+     - +31.0 / +21.3 / +7.2
+     - +22.0 / +14.3 / +7.8
+   * - port registers' clock from the mean, SS (ps, limit 55.55)
+     - 41.4
+     - 20.1
+   * - register clock skew (ps), clock slew (ps)
+     - 88.8, 35.4
+     - 66.6, 53.2
+   * - static IR drop (worst rail, with the four slices)
+     - 1.62%
+     - 1.63%
+   * - cells placed, cell area (um2), utilization
+     - 54,315, 7,283.8, 59.4%
+     - 53,380, 7,209.1, 59.3%
+   * - power at TT on the workload
+     - 151.7 mW
+     - 151.8 mW (clock 6.5 mW)
+   * - mutants, control mutants, coverage
+     - 27 of 30, 20 of 20, 99.7% / 99.2%
+     - 90.0%, 100%, 99.7% / 99.2%
+
+The worst setup paths at SS still run from ``off_tready`` to the offset stream's skid registers, now
++15.5 ps against +9.2 ps and short of the +20 ps aimed at. The port's trunk again carries a hold cell
+(``hold8996``, HB4xp67, 123.1 ps), which the tree stage's hold repair put there for the port's late
+registers, while the skid registers that capture these paths sit 51.7 ps earlier than the launch's
+reference. The port registers now come out of the tree stage within 30 ps of the mean, but the
+registers of one port still spread over both sides of it, and a shared trunk serves the late ones'
+hold at the early ones' setup. That is what limits the margin, and the next step is to place the
+port's hold delay at the late registers alone.
+
+.. table:: gather_engine, func mode
+
+   ========  ==========  ====================================================  ==============================================  =========  ============================================================================  ==========  =========
+   Check     Slack (ps)  Startpoint                                            Endpoint                                        Depth      Largest stage                                                                 Stage (ps)  Skew (ps)
+   ========  ==========  ====================================================  ==============================================  =========  ============================================================================  ==========  =========
+   setup SS  +15.5       ``off_tready``                                        ``packer/off_port/skid_data[125]$_DFFE_PP_``    3 + 6 buf  ``hold8996/Y (HB4xp67_ASAP7_75t_R)``                                          123.1       -51.7
+   setup SS  +15.7       ``off_tready``                                        ``packer/off_port/skid_data[129]$_DFFE_PP_``    3 + 6 buf  ``hold8996/Y (HB4xp67_ASAP7_75t_R)``                                          123.1       -51.6
+   setup SS  +16.4       ``off_tready``                                        ``packer/off_port/skid_data[130]$_DFFE_PP_``    3 + 6 buf  ``hold8996/Y (HB4xp67_ASAP7_75t_R)``                                          123.1       -51.6
+   hold SS   +22.0       ``fill_data[49]``                                     ``fill/beat_data[49]$_DFF_P_``                  0 + 2 buf  ``place7938/Y (BUFx3_ASAP7_75t_L)``                                           33.1        +56.4
+   hold FF   +7.8        ``sequencer/input_fifo/beats/entries[43]$_DFFE_PP_``  ``reorder/combiner/slot_data[1744]$_DFFE_PP_``  0 + 1 buf  ``sequencer/input_fifo/beats/entries[43]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)``  26.1        +55.2
+   ========  ==========  ====================================================  ==============================================  =========  ============================================================================  ==========  =========
+
+Both levels are now recorded in ``runs/signoff.csv`` from this build.
+
 Not run yet
 -----------
 
-The top's ECO had finished its rounds and was writing its reports when this record was written, so the top's sign-off (with
-``--record``, and its ``levels`` check against the slice's passing run), its spare check, hold census,
-Vt report, the flat timing of both levels and the scan shift simulation on the top's final netlist
-have not run, and the top's rows of ``runs/signoff.csv`` are still release 1.0's. The clean ``make signoff`` of
-the recorded commit, the ``--release`` runs and ``make handoff`` for release 1.1 follow once both
-levels are recorded.
+The flat timing of both levels and the scan shift simulation on the top's final netlist have not
+run. The clean ``make signoff`` of the recorded commit, the ``--release`` runs and ``make handoff``
+for release 1.1 follow.

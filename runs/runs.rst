@@ -207,3 +207,13 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 0 router, 0 DRC
      - 1,278.0
      - release_1_1_development
+   * - top 1.1 development
+     - gather_engine
+     - against the final slice views with spares, tree-stage port-register moves and 8 ps hold margin; ECO hold round; SIGNOFF PASS (``--record``)
+     - +15.5 (sign-off, SS)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 7,209.1
+     - release_1_1_development

@@ -125,13 +125,14 @@ top rows are still release 1.0's.
 
 Open for release 1.1:
 
-- The top of the development build was built against the final slice views from 13:43 UTC: clock
-  tree with the port registers within 30.2 ps of the mean (53.5 ps before the tree stage's moves),
-  detailed route to 0 violations, and its ECO ended with setup +17.35 ps at SS and hold +7.2 ps at FF in the flow's extraction
-  (at its start +17.3 and -3.5 ps). The ECO was writing its reports when this was written, so the top's
-  sign-off, spare check, hold census, flat timing and scan shift simulation have not run, its
-  figures are not recorded, and the setup target of at least +20 ps at SS (release 1.0: +9.2 ps) is
-  not yet judged.
+- The top of the development build, built against the final slice views, is signed off: SIGNOFF PASS
+  with `--record` (29 checks passed) at commit `6a99172`, setup +15.5 ps at SS (release 1.0: +9.2 ps),
+  hold +7.8 ps at FF, port registers within 20.1 ps of the mean, 53,380 placed cells with 1,595 hold
+  cells (release 1.0: 54,315 with 3,094), and its spare check (40 clusters, 760 cells) and Vt report
+  pass. The setup margin is short of the +20 ps aimed at: the `off_tready` trunk still carries a hold
+  cell for the port's late registers while its early ones capture the worst paths. Flat timing and the
+  scan shift simulation on its final netlist have not run. `runs/signoff.csv` now holds both levels'
+  figures from this build.
 - The clean `make signoff` of the recorded commit, the `--release` runs at both levels and `make
   handoff` for release 1.1 have not run. The scan shift simulation now runs in Verilator on
   cell models written from the kit's Liberty (`scripts/cell_models`), which shortens the clean build
