@@ -120,8 +120,7 @@ The development build (`runs/release_1_1_development.rst`, from an empty build f
 has signed off the slice: SIGNOFF PASS with `--record` (28 checks passed) on its ECO database at
 commit `1b1a1d4`, setup +20.8 ps at SS and hold +7.6 ps at FF, 7,020 placed cells, and the spare check
 (6 clusters, 114 cells), its failing case, the scan shift simulation (2,145 scan flops with the 12
-spare flip-flops) and the Vt report pass. `runs/signoff.csv` holds the slice's recorded figures; its
-top rows are still release 1.0's.
+spare flip-flops) and the Vt report pass.
 
 Open for release 1.1:
 
