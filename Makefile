@@ -271,6 +271,11 @@ spares-broken:
 	done
 	@echo "spares-broken: every fault reported"
 
+# Where each level's hold delay sits, on its final database
+.PHONY: $(addprefix hold-census-,$(LEVELS))
+$(addprefix hold-census-,$(LEVELS)): hold-census-%:
+	scripts/hold_census --db $(SPARE_DB_$*) --out build/hold_census/$*.txt
+
 # Short Vt excerpts of both final netlists for runs/, generated and committed
 .PHONY: vt-excerpts
 vt-excerpts:
