@@ -7,8 +7,8 @@ macros, runs on a 900 MHz core clock and a 450 MHz control clock, and routes its
 These notes are for the team that places it. *Gather engine interface* gives the behaviour at the
 ports, and *Gather engine specification* the design behind it.
 
-The figures come from the second release build's routed top and slice, each after its ECO (see the run
-record of release 1.0). Clock and timing figures are from flat timing on those two layouts (``make flat-timing``, both
+The figures come from the release 1.1 build's routed top and slice, each after its ECO (see the run
+record of release 1.1). Clock and timing figures are from flat timing on those two layouts (``make flat-timing``, both
 netlists and each slice copy's SPEF in one sta session a corner), and power and IR drop from the
 sign-off runs of the same two layouts.
 
@@ -44,7 +44,7 @@ Clocks
    * - ``clk``
      - 1.111 ns
      - the slices, the SRAMs and all top logic but the AXI4-Lite slave
-     - 7,886 top registers, 2,133 in each slice, 17 SRAMs
+     - 9,172 top registers, 2,145 in each slice, 17 SRAMs (spare flip-flops included)
    * - ``ctl_clk``
      - 2.222 ns
      - ``control_registers`` and the AXI4-Lite slave
@@ -57,18 +57,18 @@ latency and times them as one synchronous pair, so a transfer between them is an
 phase is not supported.
 
 Inside the engine the two trees are balanced at the registers. ``ctl_clk`` has the shallower tree, and
-buffers at its root bring its mean register arrival to within 11.2 ps of that of ``clk`` at the slow
-corner and 21.2 ps at the fast one. The transfers between the two clocks keep this slack in the flat
+buffers at its root bring its mean register arrival to within 2.1 ps of that of the top's ``clk``
+registers at the slow corner and 13.2 ps at the fast one. The transfers between the two clocks keep this slack in the flat
 run::
 
-    FLAT slow crossing clk to ctl_clk setup 650.4 ps hold 74.9 ps
-    FLAT slow crossing ctl_clk to clk setup 386.4 ps hold 117.8 ps
-    FLAT fast crossing clk to ctl_clk setup 844.3 ps hold 44.8 ps
-    FLAT fast crossing ctl_clk to clk setup 717.6 ps hold 35.9 ps
+    FLAT slow crossing clk to ctl_clk setup 619.0 ps hold 83.0 ps
+    FLAT slow crossing ctl_clk to clk setup 384.5 ps hold 96.2 ps
+    FLAT fast crossing clk to ctl_clk setup 839.3 ps hold 46.3 ps
+    FLAT fast crossing ctl_clk to clk setup 739.0 ps hold 24.7 ps
 
 A phase error between the two pins shifts all of these transfers by its size. A ``ctl_clk`` that
-comes late takes from the hold slack of the transfers from ``clk`` (44.8 ps at the fast corner), and
-one that comes early from the transfers into ``clk`` (35.9 ps). These are margins of the routed layout
+comes late takes from the hold slack of the transfers from ``clk`` (46.3 ps at the fast corner), and
+one that comes early from the transfers into ``clk`` (24.7 ps). These are margins of the routed layout
 and not an allowance, since the engine was signed off with both clocks in phase.
 
 Insertion delay and skew
@@ -79,44 +79,44 @@ arrival is counted from the clock port, midway between its early and late arriva
 derate, and the skew of a group is its latest arrival less its earliest. The ``all`` group holds the
 registers of both levels and ``srams_slices`` the twelve banks of the four slices. Figures are in ns::
 
-    FLAT slow latency clk top min 0.2865 max 0.3753 mean 0.3139 skew 0.0888 pins 9092
-    FLAT slow latency clk u_slice_0 min 0.2931 max 0.3411 mean 0.3154 skew 0.0480 pins 2133
-    FLAT slow latency clk u_slice_1 min 0.2890 max 0.3370 mean 0.3113 skew 0.0480 pins 2133
-    FLAT slow latency clk u_slice_2 min 0.2907 max 0.3389 mean 0.3132 skew 0.0482 pins 2133
-    FLAT slow latency clk u_slice_3 min 0.3247 max 0.3729 mean 0.3472 skew 0.0482 pins 2133
-    FLAT slow latency clk all min 0.2865 max 0.3753 mean 0.3177 skew 0.0888 pins 17624
-    FLAT slow latency clk srams_top min 0.3038 max 0.3266 mean 0.3159 skew 0.0228 pins 5
-    FLAT slow latency clk srams_slices min 0.3283 max 0.3760 mean 0.3431 skew 0.0477 pins 12
-    FLAT slow latency ctl_clk top min 0.2978 max 0.3064 mean 0.3027 skew 0.0086 pins 213
-    FLAT fast latency clk top min 0.1784 max 0.2647 mean 0.1986 skew 0.0863 pins 9092
-    FLAT fast latency clk u_slice_0 min 0.1729 max 0.2084 mean 0.1875 skew 0.0354 pins 2133
-    FLAT fast latency clk u_slice_1 min 0.1766 max 0.2120 mean 0.1911 skew 0.0354 pins 2133
-    FLAT fast latency clk u_slice_2 min 0.1843 max 0.2198 mean 0.1989 skew 0.0355 pins 2133
-    FLAT fast latency clk u_slice_3 min 0.2127 max 0.2483 mean 0.2273 skew 0.0355 pins 2133
-    FLAT fast latency clk all min 0.1729 max 0.2647 mean 0.1999 skew 0.0917 pins 17624
-    FLAT fast latency clk srams_top min 0.1900 max 0.2063 mean 0.1984 skew 0.0163 pins 5
-    FLAT fast latency clk srams_slices min 0.1979 max 0.2484 mean 0.2152 skew 0.0505 pins 12
-    FLAT fast latency ctl_clk top min 0.1739 max 0.1802 mean 0.1774 skew 0.0063 pins 213
+    FLAT slow latency clk top min 0.2808 max 0.3474 mean 0.3067 skew 0.0666 pins 9172
+    FLAT slow latency clk u_slice_0 min 0.3015 max 0.3386 mean 0.3180 skew 0.0371 pins 2145
+    FLAT slow latency clk u_slice_1 min 0.2944 max 0.3315 mean 0.3110 skew 0.0371 pins 2145
+    FLAT slow latency clk u_slice_2 min 0.3071 max 0.3444 mean 0.3238 skew 0.0373 pins 2145
+    FLAT slow latency clk u_slice_3 min 0.3333 max 0.3706 mean 0.3500 skew 0.0373 pins 2145
+    FLAT slow latency clk all min 0.2808 max 0.3706 mean 0.3159 skew 0.0898 pins 17752
+    FLAT slow latency clk srams_top min 0.3055 max 0.3194 mean 0.3121 skew 0.0140 pins 5
+    FLAT slow latency clk srams_slices min 0.3332 max 0.3850 mean 0.3551 skew 0.0518 pins 12
+    FLAT slow latency ctl_clk top min 0.2983 max 0.3081 mean 0.3046 skew 0.0098 pins 213
+    FLAT fast latency clk top min 0.1720 max 0.2353 mean 0.1916 skew 0.0633 pins 9172
+    FLAT fast latency clk u_slice_0 min 0.1799 max 0.2068 mean 0.1896 skew 0.0269 pins 2145
+    FLAT fast latency clk u_slice_1 min 0.1813 max 0.2082 mean 0.1910 skew 0.0269 pins 2145
+    FLAT fast latency clk u_slice_2 min 0.1976 max 0.2246 mean 0.2074 skew 0.0270 pins 2145
+    FLAT fast latency clk u_slice_3 min 0.2195 max 0.2465 mean 0.2293 skew 0.0270 pins 2145
+    FLAT fast latency clk all min 0.1720 max 0.2465 mean 0.1977 skew 0.0745 pins 17752
+    FLAT fast latency clk srams_top min 0.1912 max 0.1988 mean 0.1949 skew 0.0076 pins 5
+    FLAT fast latency clk srams_slices min 0.2021 max 0.2563 mean 0.2256 skew 0.0542 pins 12
+    FLAT fast latency ctl_clk top min 0.1745 max 0.1816 mean 0.1784 skew 0.0071 pins 213
 
-The port budgets count from the mean arrival at the top's registers, which is 313.9 ps after the
-``clk`` pin at the slow corner and 198.6 ps at the fast one (302.7 ps and 177.4 ps for ``ctl_clk``).
+The port budgets count from the mean arrival at the top's registers, which is 306.7 ps after the
+``clk`` pin at the slow corner and 191.6 ps at the fast one (304.6 ps and 178.4 ps for ``ctl_clk``).
 A neighbour's register that is clocked at that moment sees the budgets as the specification gives
 them, so the chip's tree should treat the engine's two clock pins as sinks with these insertion
 delays.
 
-Each slice clocks its registers through its own tree, with 48.0 to 48.2 ps of skew (35.4 to 35.5 ps
+Each slice clocks its registers through its own tree, with 37.1 to 37.3 ps of skew (26.9 to 27.0 ps
 at the fast corner) in the four copies. The top gives each slice a separate branch, meant to bring
-the slice's registers near the top's mean. At the slow corner the slices' means lie from 2.6 ps
-before the top's (slice 1) to 33.3 ps after it (slice 3). The top's own registers spread over 88.8 ps
-at the slow corner (86.3 ps at the fast one): most of the spread is the reorder combiner's slot
-registers on the latest leaves, which no port path reaches, while the port registers stay within
-41.4 ps of the mean (sign-off's port skew, 43.3 ps at the fast corner). The skew across both levels is
-88.8 ps at the slow corner and 91.7 ps at the fast one. At both levels each SRAM clock pin has a buffer
+the slice's registers near the top's mean. At the slow corner the slices' means lie from 4.3 ps
+(slice 1) to 17.1 ps (slice 2) after the top's, and slice 3, under the notch, 43.3 ps after it: its
+branch starts at the clock port's buffer on the west edge and crosses the die to its pin. The top's
+own registers spread over 66.6 ps at the slow corner (63.3 ps at the fast one), while the port
+registers stay within 20.1 ps of the mean (sign-off's port skew, 20.1 ps at the fast corner too). The
+skew across both levels is 89.8 ps at the slow corner and 74.5 ps at the fast one. At both levels each SRAM clock pin has a buffer
 to itself beside it.
 Flat timing includes all of this and passes at both corners::
 
-    FLAT slow setup WNS 4.7 ps TNS 0.0 ps, hold WNS 24.8 ps TNS 0.0 ps
-    FLAT fast setup WNS 287.9 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps
+    FLAT slow setup WNS 3.6 ps TNS 0.0 ps, hold WNS 22.9 ps TNS 0.0 ps
+    FLAT fast setup WNS 290.2 ps TNS 0.0 ps, hold WNS 7.6 ps TNS 0.0 ps
 
 Resets
 ------
@@ -274,18 +274,18 @@ drops add.
 
    * - Rail
      - Slice (ECO database, fed at its M6 pins)
-     - Top (second release build, fed at the bumps)
+     - Top (release 1.1 build, fed at the bumps)
      - Sum
      - Limit
    * - VDD
-     - 0.47% (3.31 mV)
+     - 0.38% (2.63 mV)
      - 1.48% (10.4 mV)
-     - 1.95%
+     - 1.86%
      - 3%
    * - VSS
-     - 0.51% (3.55 mV)
-     - 1.62% (11.4 mV)
-     - 2.13%
+     - 0.34% (2.36 mV)
+     - 1.63% (11.4 mV)
+     - 1.96%
      - 3%
 
 The sum adds the worst point of each level. The top's worst points are at the reorder buffer macros,
@@ -293,8 +293,8 @@ and the slice's at the buffer of its value bank clock, so the drop at any one ce
 sum. In run 7 the top's report gave at most 1.12% on VDD and 1.21% on VSS where the slices draw their
 current.
 
-Sign-off puts the engine's power at 151.7 mW at TT on the sustained workload (second release build), of
-which 131.1 mW is in macros: the five top SRAMs and the four slices. The breakdown below is that of
+Sign-off puts the engine's power at 151.8 mW at TT on the sustained workload (release 1.1 build), of
+which 131.2 mW is in macros: the five top SRAMs and the four slices. The breakdown below is that of
 run 7 (148.9 mW), whose slices and SRAMs were the same. Each slice copy
 counts with the 23.5 mW of ``u_slice_0`` in the slice's sign-off run, on the same workload, and
 sign-off adds the specification's per-macro SRAM power to each SRAM's Liberty power.
@@ -504,10 +504,10 @@ would count the clock port's driver into every arc. The setup exception on ``sca
 the flow's own sessions use, is also removed, so that the model keeps the setup arc that shift mode
 is timed with. The clocks are propagated, so the models contain the engine's clock insertion delay.
 
-Note that ``scan_en`` reaches the slices late. In the models of the second release build its setup
-time to ``clk`` is 3.44 ns at the slow corner, 2.44 ns at typical and 1.90 ns at fast (0.64, 0.45 and
-0.35 ns to ``ctl_clk``). The 10 ns shift period covers
-this, but ``scan_en`` cannot be switched at the functional clock rate.
+Note that ``scan_en`` reaches the slices late. In the models of the release 1.1 build (the largest
+value of each table) its setup time to ``clk`` is 3.58 ns at the slow corner, 2.59 ns at typical and
+2.05 ns at fast (0.43, 0.30 and 0.24 ns to ``ctl_clk``). The 10 ns shift period covers this, but
+``scan_en`` cannot be switched at the functional clock rate.
 
 Every Liberty file of both levels is an estimate. The kit has typical views only for its SRAM macros
 (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_256x32`` in the slice, ``fakeram_256x64`` and

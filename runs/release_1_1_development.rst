@@ -305,9 +305,11 @@ port's hold delay at the late registers alone.
 
 Both levels are now recorded in ``runs/signoff.csv`` from this build.
 
-Not run yet
------------
+Not run in this build
+---------------------
 
-The flat timing of both levels and the scan shift simulation on the top's final netlist have not
-run. The clean ``make signoff`` of the recorded commit, the ``--release`` runs and ``make handoff``
-for release 1.1 follow.
+The flat timing of both levels and the scan shift simulation on the top's final netlist did not run in
+this build. They ran in the clean ``make signoff`` of the recorded commit, which repeated this build's
+layouts and figures exactly, with the ``--release`` runs and ``make handoff`` after it
+(``runs/release_1_1.rst``). A flat timing run on this build's two layouts afterwards, while the clean
+build ran, gave the same figures as that build's.

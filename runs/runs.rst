@@ -217,3 +217,23 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 0 router, 0 DRC
      - 7,209.1
      - release_1_1_development
+   * - slice release 1.1
+     - gather_slice
+     - ``make signoff`` from a clean checkout of ``c4dd7b2``; equal to the development build; SIGNOFF PASS (``make signoff``, ``--release``)
+     - +20.8 (sign-off, SS)
+     - 0
+     - +7.6 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 1,278.0
+     - release_1_1
+   * - top release 1.1
+     - gather_engine
+     - same ``make signoff``, against the final slice views; equal to the development build; SIGNOFF PASS (``make signoff``, ``--release``)
+     - +15.5 (sign-off, SS)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 7,209.1
+     - release_1_1

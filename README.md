@@ -8,33 +8,35 @@ gather-slice partition placed four times plus a top level with five more SRAMs.
 
 ![gather_engine after routing](runs/gather_engine_final.png)
 
-The picture is the routed top of the second release build, drawn from its GDS with the slices' own layout
-merged in and the M8 and M9 supply mesh left out: the four slices in the southern band, the bus
-channel over them, the level queues and reorder buffer macros against the north edge of the west arm,
-and the notch for the decompressor in the northeast corner. The routed slice is in
+The picture is the routed top of the release 1.1 build, drawn from its GDS with the slices' own layout
+merged in and the M8 and M9 supply mesh left out (`make pictures`): the four slices in the southern
+band, the bus channel over them, the level queues and reorder buffer macros against the north edge of
+the west arm, and the notch for the decompressor in the northeast corner. The routed slice is in
 `runs/gather_slice_final.png`.
 
-**Status.** Release 1.0 (commit `5f8084e`) is signed off: `signoff run` gives SIGNOFF PASS at both
-levels on the layouts of its second release build (`gather_slice` 29 checks passed with
-`--release`, `gather_engine` 29 with `--record` and 30 with `--release`). Its targets and figures
-are below. Release 1.1, which adds spare cells at both levels and takes out hold cells that the fixed
-causes no longer need, is in development and not signed off: see "Release 1.1" below for what has
-landed, what its development build has reached and what is open.
+**Status.** Release 1.1 is signed off. `make signoff` from a clean checkout of commit `c4dd7b2`
+with an empty build folder, at 8 threads, ran through in one go (15:58 to 18:55 UTC) and gave
+SIGNOFF PASS at both levels; `signoff run --release` then gave SIGNOFF PASS at both levels with
+nothing open, and `make handoff` built both levels' views. Later commits add the run records, the
+documents and two make targets that draw pictures and count hold cells; they change no flow input.
+Release 1.1 adds spare cells at both levels, so that a fix after tape-out changes metal only, and
+takes out hold cells that the fixed causes no longer need. Its targets and figures are below;
+`runs/release_1_1.rst` records the build.
 
 ## Targets and results
 
-The figures come from the second release build (`runs/release_1_0.rst`): `make signoff` in the
-release checkout, with the checkout moved forward during the run as that record gives, and the whole
-sign-off runs on commit `5f8084e`: `signoff run signoff/gather_slice.toml` on the slice's ECO database
-and `signoff run signoff/gather_engine.toml` on the top's ECO database. Flat timing, the scan shift
-simulation, the Vt reports and the project's other scripts ran on the same outputs. SRAM timing and
-power rest on the kit's typical-only fakeram views, so those figures are estimates.
+The figures come from the release 1.1 build (`runs/release_1_1.rst`): `make signoff` in a clean
+checkout of commit `c4dd7b2`, whose sign-off runs are `signoff run signoff/gather_slice.toml` on the
+slice's ECO database and `signoff run signoff/gather_engine.toml` on the top's ECO database. Flat
+timing, the scan shift simulations, the spare checks, the Vt reports and the project's other scripts
+ran on the same outputs. SRAM timing and power rest on the kit's typical-only fakeram views, so those
+figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | slice setup +32.2 ps at SS; top +9.2 ps at SS; flat across both levels +4.7 ps at SS | sign-off, flat timing |
-| Hold | slack >= 0 at every corner | slice +22.1 ps at SS, +8.1 ps at FF; top +31.0 ps at SS, +7.2 ps at FF; flat +24.8 ps at SS, +7.2 ps at FF | sign-off, flat timing |
-| Port registers' clock | within 5% of the period of the mean | top 41.4 ps at SS, 43.3 ps at FF (limit 55.55 ps) | sign-off |
+| Core clock | 900 MHz (1.111 ns) | slice setup +20.8 ps at SS; top +15.5 ps at SS; flat across both levels +3.6 ps at SS | sign-off, flat timing |
+| Hold | slack >= 0 at every corner | slice +27.0 ps at SS, +7.6 ps at FF; top +22.0 ps at SS, +7.8 ps at FF; flat +22.9 ps at SS, +7.6 ps at FF | sign-off, flat timing |
+| Port registers' clock | within 5% of the period of the mean | top 20.1 ps at SS, 20.1 ps at FF (limit 55.55 ps); slice 16.5 ps | sign-off |
 | Sustained throughput | >= 3.0 leaf values a cycle | 3.813 (`bench_leaf_per_cycle`, 16 combiner rows, queue depth 48) | bench, workload |
 | Peak throughput | 1.0 value beat a cycle | 1.0 (`bench_peak_beats_per_cycle`) | bench, peak |
 | Request latency | <= 7 core cycles to the reorder buffer | 6 on every slice, for every conflict-free request | `make request-latency` |
@@ -42,65 +44,82 @@ power rest on the kit's typical-only fakeram views, so those figures are estimat
 | Bench | every run passes | 12 of 12 on the RTL; every gate-level run on both netlists of both levels | bench, gatesim |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | mutants |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | coverage |
-| SLVT share | <= 25% of instances per level | slice 0%, top 5 cells (0.0%) | Vt report, final netlists (`runs/*_vt.txt`) |
+| SLVT share | <= 25% of instances per level | slice 3 cells (0.0%), top 2 cells (0.0%) | Vt report, final netlists (`runs/*_vt.txt`) |
 | Banned cells | 0 | 0 at both levels | Vt report, final netlists |
-| Static IR drop | top 2.0%, slice 1.0%, 3% in all | slice 0.47% VDD, 0.51% VSS; top 1.48% VDD, 1.62% VSS (with the four slices' power); 2.13% summed | sign-off |
-| Size | ~104,000 cells (sheet); corrected plan about 74,400 synthesized (4 x 5,600 + 52,000) | engine as placed 81,699 cells (4 x 6,846 + 54,315), 74,066 synthesized; 17 SRAMs | sign-off, cell counts below |
+| Static IR drop | top 2.0%, slice 1.0%, 3% in all | slice 0.38% VDD, 0.34% VSS; top 1.48% VDD, 1.63% VSS (with the four slices' power); 1.86% VDD and 1.96% VSS summed | sign-off |
+| Size | ~104,000 cells (sheet); corrected plan about 74,400 synthesized (4 x 5,600 + 52,000) | engine as placed 81,460 cells (4 x 7,020 + 53,380), 78% of the sheet's estimate and 109% of the corrected plan; 74,066 synthesized; 17 SRAMs | sign-off |
+| Spare cells | about 1 to 2% of each level's placed cells, from the approved list | slice 114 (1.6% of 7,020) in 6 clusters; top 760 (1.4% of 53,380) in 40 clusters; 1,216 in the engine | `scripts/spare_check` |
 | Top outline | notch 0.35 W x 0.40 H, at most 61,644.25 um2 | 326.16 x 189.00 um, 61,644 um2 bounding box; slice 74.76 x 88.56 um | floorplan, sign-off |
 | Routing | slice to M6, top to M7 | 0 overflow, 0 router violations, 0 DRC and LVS clean at both levels | sign-off |
-| Power | (no limit) | slice 23.5 mW; top 151.7 mW with the four slices, at TT on the workload | sign-off |
+| Power | (no limit) | slice 23.5 mW; top 151.8 mW with the four slices, at TT on the workload | sign-off |
 
 Cells per level, from the same runs. Synthesized counts include buffers and ties; logic counts leave
 them out, as the size check and `all_levels_cells` count; placed counts are the standard cells of the
-final netlist without taps, fill and decap.
+final netlist without taps, fill and decap, the spares included.
 
 | Level | Synthesized | Logic | Placed |
 |---|---|---|---|
-| `gather_slice` (each of four) | 5,594 | 5,189 | 6,846 |
-| `gather_engine` (own logic) | 51,690 | 46,470 | 54,315 |
-| engine in all | 74,066 | 67,226 (`all_levels_cells`) | 81,699 |
+| `gather_slice` (each of four) | 5,594 | 5,189 | 7,020 |
+| `gather_engine` (own logic) | 51,690 | 46,470 | 53,380 |
+| engine in all | 74,066 | 67,226 (`all_levels_cells`) | 81,460 |
 
 The engine has 17 SRAM macros: three in each slice and five in the top.
 
 ## What is closed and what is open
 
-Closed:
+Closed (release 1.1 build, `runs/release_1_1.rst`):
 
-- `gather_slice`: SIGNOFF PASS on its ECO database: 29 checks passed in `make signoff` and again with
-  `--release` (28 with `--record` in the first release build, on the same database); the scan shift
-  simulation of both chains (1,066 and 1,067 flops) and the Vt report pass on its routed netlist.
-- `gather_engine`: SIGNOFF PASS (29 checks passed) on its ECO database with `--record`, among them
-  timing in both modes at every corner, port skew, IR drop, slew, DRC, LVS, equivalence with the
-  synthesized netlist and with the RTL, the gate-level runs and the mutants; 30 checks pass with
-  `--release`. Flat timing across both levels passes at both corners. The scan shift simulation through the top and the slices
-  (`make scan-gather_engine`, 01:37 to 03:28) passes on this build's final netlist: 9 chains, 17,833
-  scan flops (211, and 2,202 to 2,204 a chain), 18,089 shift cycles.
-- The top was placed, routed and judged against the final slice views in one build folder, so `make
-  handoff` builds both levels' views from the signed-off databases (the engine's folder 422 MB: GDS 106.2 MB, SPEF 101.3 MB a corner, Liberty 0.57 MB a corner, LEF 118 kB; the slice's 64 MB; `make handoff` at 02:22 on the release build).
+- `gather_slice`: SIGNOFF PASS on its ECO database, 29 checks passed in `make signoff` and again
+  with `--release`; its `record` check holds every main figure to `runs/signoff.csv`, and they
+  repeated exactly. The scan shift simulation of both chains (1,072 and 1,073 flops, the 12 spare
+  flip-flops among them), the spare check (6 clusters, 114 cells) and its failing case, and the Vt
+  report pass on its routed netlist.
+- `gather_engine`: SIGNOFF PASS on its ECO database, 30 checks passed in `make signoff` and 30 again
+  with `--release`, among them timing in both modes at every corner, port skew, IR drop, slew, DRC,
+  LVS, equivalence with the synthesized netlist and with the RTL, the gate-level runs, the mutants,
+  the record and the levels check. Flat timing across both levels passes at both corners. The scan
+  shift simulation through the top and the slices passes on the final netlist: 9 chains, 17,961
+  scan flops (211, and 2,218 to 2,220 a chain, the spare flip-flops of both levels among them),
+  18,217 shift cycles. The spare check (40 clusters, 760 cells) and the Vt report pass.
+- `make handoff` built both levels' views from the signed-off databases, with each level's spare
+  list (19:12 to 19:14 on the release build; the engine's folder 419 MB: GDS 105.8 MB, SPEF 100.2 MB a
+  corner, Liberty 0.6 MB a corner, LEF 0.1 MB; the slice's 66 MB).
 - The bench on the RTL (12 runs), coverage, mutants (27 of 30), the four-state reset check
   (`make reset-xcheck`), the request latency check (`make request-latency`), the queue fill check
   (`make queue-fill`), the reference model's self-test, the cell list and Vt reports, and constraints
   for both levels and modes.
-- CI on a clean clone of commit `5f8084e` (the release) with an empty HOME (`NUM_CORES=4`): exit 0 in
-  16 minutes (956 s): bench, mutants, coverage, reset, request latency and queue fill checks, the
-  slice flow through global placement with its flow checks, and early sign-off of both levels (PARTIAL,
-  every judged check passing).
+- CI on a clean clone of commit `2d5b73c` (the release's flow inputs; later commits change documents,
+  records and the Makefile's `hold-census-LEVEL` target) with an empty HOME (`NUM_CORES=4`): exit 0
+  in 803 s: bench, mutants, coverage, reset, request latency and queue fill checks, the scan shift
+  simulation's own cases in both simulators, the slice flow through global placement with spares and
+  its flow checks, and early sign-off of both levels (PARTIAL, every judged check passing).
 
 Open:
 
+- The top's setup margin at SS is +15.5 ps in sign-off and +3.6 ps in flat timing, short of the
+  +20 ps aimed at in both (release 1.0: +9.2 and +4.7 ps). The worst paths run from `off_tready` to
+  the offset stream's skid registers. The port's trunk still carries a hold cell (HB4xp67, 123.1 ps)
+  that the tree stage's hold repair put there for the port's late registers, while the skid registers
+  that capture these paths are clocked 51.7 ps before the launch's reference; flat timing counts the
+  input budget from the mean of both levels' registers, which lies 9.2 ps after the top's own mean,
+  and loses that too. Placing the port's hold delay at the late registers alone is the next step.
+- Slice 3, under the notch, is clocked later than the others: in flat timing its registers' mean is
+  43.3 ps after the top's own registers' mean at the slow corner, against 4.3 to 17.1 ps for slices 0
+  to 2 (26.2 to 39.0 ps after those three). Its branch starts at the clock port's buffer on the west
+  edge. The tree does nothing more about it; flat timing judges it and passes.
+- The slice's hold cells rose from 601 to 675 (9.6% of its cells): with port buffers that are plain
+  buffers, its input budget's minimum delay of 0 after the mean now takes a hold cell at the register.
 - Three mutants of the top survive, each with its reason in `runs/release_1_0.rst`: two break the third
   and fourth request arrival of a slice's queue in one cycle, which the expander never sends (review
   row W1), and one drops a reset that another register's reset makes redundant. The score meets its
   bar.
-- Release 1.0 was judged against the slice `cells` limit of its time (44,000); the locked limit is
-  now 11,200.
-- The top's setup margin at SS is +9.2 ps, against +37.0 ps in the first release build, whose top was
-  placed against other slice views (+7.8 ps in this build's sign-off run before the ECO's port-register
-  step). It passes, but leaves little for a change of the slice views.
+- The project's flat timing prints a warning for each open output of a spare gate (896), which it reads
+  as a net with no load; it fails on any warning while reading parasitics, not on these.
 
-## Release 1.1 (in development)
+## Release 1.1
 
-Changes since release 1.0, all in the flow and its checks (the RTL is unchanged):
+Release 1.1 is built from commit `c4dd7b2`. Changes since release 1.0, all in the flow and its checks
+(the RTL is unchanged):
 
 - Spare cells for fixes that change metal only: 6 clusters of 19 cells in each slice and 40 at the
   top (14 gates, two SDFHx1 scan flip-flops and three tie cells a cluster, all RVT from the approved
@@ -111,35 +130,17 @@ Changes since release 1.0, all in the flow and its checks (the RTL is unchanged)
 - Port buffers are BUFx2; the clock tree stage moves port registers far from their clock's mean to a
   leaf near it before the timing repair; the top repairs hold to 8 ps with 15 ps kept at the macros'
   clock pins (in release 1.0, 15 ps everywhere put most of the top's hold cells on scan hops).
-  `scripts/hold_census` counts hold cells by what they delay.
+  `scripts/hold_census` (`make hold-census-LEVEL`) counts hold cells by what they delay: the top has
+  1,595 (3.0% of its cells) against 3,094 (5.7%) in release 1.0, and none of its port buffers is a
+  hold cell.
 - The slice ECO gained a setup round, and both ECOs retry a detailed route that stops on a pin
-  without access point (DRT-1231).
+  without access point (DRT-1231) and take the tree's non-default rules off before their first round.
+- The scan shift simulation runs in Verilator on cell models written from the kit's Liberty
+  (`scripts/cell_models`); Icarus stays selectable (`SCAN_SIMULATOR=icarus`).
 - The slice's `cells` limit is 11,200, as the locked limits now give it (44,000 until release 1.0).
 
-The development build (`runs/release_1_1_development.rst`, from an empty build folder at 8 threads)
-has signed off the slice: SIGNOFF PASS with `--record` (28 checks passed) on its ECO database at
-commit `1b1a1d4`, setup +20.8 ps at SS and hold +7.6 ps at FF, 7,020 placed cells, and the spare check
-(6 clusters, 114 cells), its failing case, the scan shift simulation (2,145 scan flops with the 12
-spare flip-flops) and the Vt report pass.
-
-Open for release 1.1:
-
-- The top of the development build, built against the final slice views, is signed off: SIGNOFF PASS
-  with `--record` (29 checks passed) at commit `6a99172`, setup +15.5 ps at SS (release 1.0: +9.2 ps),
-  hold +7.8 ps at FF, port registers within 20.1 ps of the mean, 53,380 placed cells with 1,595 hold
-  cells (release 1.0: 54,315 with 3,094), and its spare check (40 clusters, 760 cells) and Vt report
-  pass. The setup margin is short of the +20 ps aimed at: the `off_tready` trunk still carries a hold
-  cell for the port's late registers while its early ones capture the worst paths. Flat timing and the
-  scan shift simulation on its final netlist have not run. `runs/signoff.csv` now holds both levels'
-  figures from this build.
-- The clean `make signoff` of the recorded commit, the `--release` runs at both levels and `make
-  handoff` for release 1.1 have not run. The scan shift simulation now runs in Verilator on
-  cell models written from the kit's Liberty (`scripts/cell_models`), which shortens the clean build
-  by about an hour and a half; on the development build's routed top before its ECO it passed in 164
-  s (9 chains, 17,961 scan flops, the 80 spare flip-flops among them), and `make scan-cases` (in CI)
-  runs its good and bad cases in both simulators.
-- The slice's hold cells did not fall (675 against 601): its input budget needs the delay that the
-  hold-cell port buffers gave before (see the run record).
+The development build that the record was taken from is in `runs/release_1_1_development.rst`; the
+clean build repeated its figures exactly.
 
 ## Release 1.0
 
@@ -187,7 +188,9 @@ on the top and `--only lock,design` on the slice, the four-state reset check, th
 check, the queue fill check, the scan shift simulation's own cases, the slice flow through global placement with its flow checks, and `signoff run --early` on
 both levels. `make signoff` rebuilds both levels to GDS (the slice first, each with its scripted ECO stage) and runs
 the sign-off command and the project's own scripts (scan shift, Vt report, flat timing, four-state
-reset check, request latency, queue fill), with independent steps side by side. It takes hours and is
-not part of CI. `make handoff` then writes the hand-off views into `build/handoff`. The Makefile first gives every tracked file the date recorded with its content
+reset check, request latency, queue fill, spare checks), with independent steps side by side. It took
+2 hours 56 minutes at 8 threads for release 1.1 and is not part of CI. `make handoff` then writes the
+hand-off views into `build/handoff`; `make pictures`, `make vt-excerpts`, `make spare-excerpts` and
+`make hold-census-LEVEL` write the pictures, excerpts and counts that `runs/` keeps. The Makefile first gives every tracked file the date recorded with its content
 (`scripts/restamp`, kept in `build/stamps.json`), so a fresh checkout of the same content redoes no
 stage.
