@@ -88,9 +88,8 @@ Closed (release 1.1 build, `runs/release_1_1.rst`):
   (`make reset-xcheck`), the request latency check (`make request-latency`), the queue fill check
   (`make queue-fill`), the reference model's self-test, the cell list and Vt reports, and constraints
   for both levels and modes.
-- CI on a clean clone of commit `2d5b73c` (the release's flow inputs; later commits change documents,
-  records and the Makefile's `hold-census-LEVEL` target) with an empty HOME (`NUM_CORES=4`): exit 0
-  in 803 s: bench, mutants, coverage, reset, request latency and queue fill checks, the scan shift
+- CI on a clean clone of commit `d60fdd6` (the release's records and documents; later commits change
+  documents only) with an empty HOME (`NUM_CORES=4`): exit 0 in 903 s (on `2d5b73c` also, in 803 s): bench, mutants, coverage, reset, request latency and queue fill checks, the scan shift
   simulation's own cases in both simulators, the slice flow through global placement with spares and
   its flow checks, and early sign-off of both levels (PARTIAL, every judged check passing).
 
