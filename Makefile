@@ -362,3 +362,4 @@ help:
 
 include mk/checks.mk
 include mk/handoff.mk
+include mk/eco1.mk

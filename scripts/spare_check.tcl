@@ -1,5 +1,6 @@
 # Spare cells of a level's database, listed by cluster and checked (openroad script, run by
-# scripts/spare_check). Environment: SPARE_LEVEL, SPARE_DB, SPARE_REPORT, SPARE_ROOT.
+# scripts/spare_check). Environment: SPARE_LEVEL, SPARE_DB, SPARE_REPORT, SPARE_ROOT, and SPARE_USED
+# for the list of spares that an ECO used.
 
 set level $::env(SPARE_LEVEL)
 set root $::env(SPARE_ROOT)
@@ -23,6 +24,28 @@ if {[catch {
 } message]} {
     puts "ERROR spare_check: $message"
     exit 2
+}
+
+# Spares used by an ECO, by role: role spare cell pin=net ... (written by the ECO script)
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    if {[catch {open $::env(SPARE_USED)} handle]} {
+        puts "ERROR spare_check: $handle"
+        exit 2
+    }
+    foreach text [split [read $handle] \n] {
+        if {[regexp {^\s*(#|$)} $text]} continue
+        if {![regexp {^(\S+)\s+(spare_c[0-9]+_\S+)\s+(\S+)\s+(.*)$} $text -> role spare cell pins]} {
+            puts "ERROR spare_check: cannot read the line '$text' of $::env(SPARE_USED)"
+            exit 2
+        }
+        dict set used $spare [list $role $cell $pins]
+    }
+    close $handle
+    if {![dict size $used]} {
+        puts "ERROR spare_check: $::env(SPARE_USED) names no spare"
+        exit 2
+    }
 }
 
 set block [ord::get_db_block]
@@ -147,6 +170,51 @@ proc check_chain_output {flop} {
     return ""
 }
 
+# A used spare keeps its cell and place, and its pins are on the nets that the ECO names
+proc check_used {inst role cell pins} {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne $cell} {
+        fail "$name ($role): [[$inst getMaster] getName], not $cell as the ECO used it"
+    }
+    foreach pair $pins {
+        if {![regexp {^([^=]+)=(.+)$} $pair -> pin net_name]} {
+            fail "$name ($role): cannot read '$pair'"
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            fail "$name ($role): no pin $pin"
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne $net_name} {
+            fail "$name/$pin ($role): on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not $net_name"
+        }
+    }
+}
+
+# A spare that fails the rules of an unused one while an ECO's list is given is one that the ECO
+# used without naming it
+proc unnamed {name before} {
+    if {[dict size $::used] && $::failures > $before} {
+        fail "$name: used but not named by the ECO"
+    }
+}
+
+# What a used spare's output now drives
+proc used_note {inst role} {
+    set targets {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [loads [$iterm getNet]] {
+            lassign $load kind object
+            lappend targets [expr {$kind eq "bterm" ? "port [$object getName]" : [pin_name $object]}]
+        }
+        return " USED $role: [[$iterm getMTerm] getName] -> [join $targets {, }]"
+    }
+    return " USED $role"
+}
+
 line "# Spare cells of $level ([file tail $::env(SPARE_DB)]), by cluster: name, cell, location (um), placement status"
 line "# Plan: $clusters clusters (anchors: $spare_anchors; spread: $spare_spread), each [llength [spares::expected c00]] cells and $tie_count tie cells"
 
@@ -159,7 +227,7 @@ foreach inst [$block getInsts] {
 }
 
 set expected_names {}
-set totals {gates 0 flops 0 ties 0}
+set totals {gates 0 flops 0 ties 0 used 0}
 for {set index 0} {$index < $clusters} {incr index} {
     set cluster [format c%02d $index]
     set entries [spares::expected $cluster]
@@ -207,8 +275,38 @@ for {set index 0} {$index < $clusters} {incr index} {
                     }
                 }
             }
+        } elseif {[dict exists $used $name]} {
+            dict incr totals [expr {[spares::is_flop $inst] ? "flops" : "gates"}]
+            dict incr totals used
+            lassign [dict get $used $name] role used_cell pins
+            check_used $inst $role $used_cell $pins
+            if {[spares::is_flop $inst]} {
+                set clock_net [[$inst findITerm CLK] getNet]
+                if {$clock_net eq "NULL" || [port_clocks::source_of $clock_net] ne {port clk}} {
+                    fail "$name/CLK ($role): not clocked from clk through the tree"
+                }
+                set enable_net [[$inst findITerm SE] getNet]
+                if {$enable_net eq "NULL" || [port_clocks::source_of $enable_net] ne {port scan_en}} {
+                    fail "$name/SE ($role): not on scan_en"
+                }
+                set output [[$inst findITerm QN] getNet]
+                set scan_loads 0
+                if {$output ne "NULL"} {
+                    foreach load [loads $output] {
+                        lassign $load kind object
+                        if {$kind eq "iterm" && [[$object getMTerm] getName] eq "SI"} {
+                            incr scan_loads
+                        }
+                    }
+                }
+                if {$scan_loads != 1} {
+                    fail "$name/QN ($role): drives $scan_loads scan inputs, not the next one of its chain"
+                }
+            }
+            set note [used_note $inst $role]
         } elseif {[spares::is_flop $inst]} {
             dict incr totals flops
+            set before $failures
             check_tied [$inst findITerm D] $cluster
             set clock_net [[$inst findITerm CLK] getNet]
             if {$clock_net eq "NULL" || [port_clocks::source_of $clock_net] ne {port clk}} {
@@ -224,8 +322,10 @@ for {set index 0} {$index < $clusters} {incr index} {
             }
             set next [check_chain_output $inst]
             set note " QN -> $next"
+            unnamed $name $before
         } else {
             dict incr totals gates
+            set before $failures
             foreach iterm [spares::tied_inputs $inst] {
                 check_tied $iterm $cluster
             }
@@ -236,6 +336,7 @@ for {set index 0} {$index < $clusters} {incr index} {
                     fail "[pin_name $iterm]: output loaded ([llength $found] loads on [[$iterm getNet] getName])"
                 }
             }
+            unnamed $name $before
         }
         lappend rows [format "  %-22s %-22s %9s %9s %s%s" $name $cell [um $x] [um $y] [$inst getPlacementStatus] $note]
     }
@@ -249,6 +350,12 @@ for {set index 0} {$index < $clusters} {incr index} {
     }
 }
 
+foreach name [dict keys $used] {
+    if {$name ni $expected_names} {
+        fail "$name: named by the ECO but not a spare of the plan"
+    }
+}
+
 foreach name [dict keys $present] {
     if {$name ni $expected_names} {
         set inst [dict get $present $name]
@@ -259,6 +366,9 @@ foreach name [dict keys $present] {
 set total [expr {[dict get $totals gates] + [dict get $totals flops] + [dict get $totals ties]}]
 set summary [format "%s: %d clusters, %d cells (%d gates, %d flip-flops, %d tie cells)" $level $clusters $total \
     [dict get $totals gates] [dict get $totals flops] [dict get $totals ties]]
+if {[dict size $used]} {
+    append summary [format ", %d used by the ECO" [dict get $totals used]]
+}
 if {$failures} {
     line "SPARES FAIL $summary; $failures failures"
     close $report
