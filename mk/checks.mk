@@ -43,11 +43,12 @@ queue-fill:
 	scripts/queue_fill --out build/queue_fill
 	scripts/queue_fill --out build/queue_fill/case --replace tests/cases/queue_fill_extra_credit.sv; test $$? -eq 1
 
-# Every level to GDS, the sign-off command on each, and the project's own scripts. Steps that do not
-# wait on each other run side by side, each as its own make with its log in build/logs/signoff: the
-# slice's checks beside the top's flow, and the top's scan simulation beside its signoff run. The
-# flows keep NUM_CORES threads, so that they repeat exactly; a signoff run beside a flow gets
-# SIGNOFF_SIDE_JOBS. Every step runs, and the target fails when any of them fails.
+# Every level to GDS, the sign-off command on each, and the project's own scripts, then ECO 1 on the
+# top and its sign-off. Steps that do not wait on each other run side by side, each as its own make
+# with its log in build/logs/signoff: the slice's checks beside the top's flow, and the top's scan
+# simulation and ECO 1 beside its signoff run. The flows keep NUM_CORES threads, so that they repeat
+# exactly; a signoff run beside a flow gets SIGNOFF_SIDE_JOBS. Every step runs, and the target fails
+# when any of them fails.
 SIGNOFF_SIDE_JOBS ?= 4
 SIGNOFF_LOGS := build/logs/signoff
 SUBMAKE := $(MAKE) --no-print-directory
@@ -60,5 +61,7 @@ signoff:
 	    "$(SUBMAKE) vt-final-gather_slice" "$(SUBMAKE) reset-xcheck" "$(SUBMAKE) request-latency" \
 	    "$(SUBMAKE) queue-fill" "$(SUBMAKE) spares-gather_slice" "$(SUBMAKE) spares-broken"
 	scripts/side_by_side $(SIGNOFF_LOGS)/engine "$(SUBMAKE) signoff-run-gather_engine SIGNOFF_JOBS=$(SIGNOFF_JOBS)" \
-	    "$(SUBMAKE) scan-gather_engine" "$(SUBMAKE) vt-final-gather_engine" "$(SUBMAKE) spares-gather_engine"
+	    "$(SUBMAKE) scan-gather_engine" "$(SUBMAKE) vt-final-gather_engine" "$(SUBMAKE) spares-gather_engine" \
+	    "$(SUBMAKE) eco1-gather_engine eco1-synth"
 	$(SUBMAKE) flat-timing
+	$(SUBMAKE) signoff-gather_engine_eco1
