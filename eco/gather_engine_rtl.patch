@@ -1,6 +1,6 @@
-diff -ru a/rtl/control_registers.sv b/rtl/control_registers.sv
+diff -ru a/rtl/control_registers.sv c/rtl/control_registers.sv
 --- a/rtl/control_registers.sv
-+++ b/rtl/control_registers.sv
++++ c/rtl/control_registers.sv
 @@ -55,6 +55,8 @@
    output logic [14:0]      config_leaf_valid_base,
    output logic             clear_errors,
@@ -33,7 +33,7 @@ diff -ru a/rtl/control_registers.sv b/rtl/control_registers.sv
  
 +  // CLEAR bit 2 goes to the clk domain as the decode itself, without a register, and is dropped
 +  // by the control reset as bits 0 and 1 are: ctl_clk is divided from clk and synchronous, so the
-+  // fill router sees it for two clk cycles and acts on the first only.
++  // fill router sees it for two clk cycles and decides once, in the cycle after them.
 +  assign release_request = write_commit & (write_word == ADDR_CLEAR[7:2]) & write_data[2] & ~reset;
 +
    // read select
@@ -48,9 +48,9 @@ diff -ru a/rtl/control_registers.sv b/rtl/control_registers.sv
        ADDR_JOB_COUNT[7:2]: read_value = job_count;
        ADDR_OFF_BEAT_COUNT[7:2]: read_value = off_beat_count;
        ADDR_VAL_BEAT_COUNT[7:2]: read_value = val_beat_count;
-diff -ru a/rtl/fill_router.sv b/rtl/fill_router.sv
+diff -ru a/rtl/fill_router.sv c/rtl/fill_router.sv
 --- a/rtl/fill_router.sv
-+++ b/rtl/fill_router.sv
++++ c/rtl/fill_router.sv
 @@ -1,6 +1,7 @@
  // Chunk owner and fill port. The chunk state goes from EMPTY to FILLING on the
  // first accepted fill beat, to LOADED on the beat with fill_last, and back to
@@ -74,29 +74,32 @@ diff -ru a/rtl/fill_router.sv b/rtl/fill_router.sv
    // slice broadcast
    output logic [3:0]        fill_valid_slice,
    output logic [3:0][10:0]  fill_addr_slice,
-@@ -35,6 +43,8 @@
+@@ -35,6 +43,9 @@
  
    chunk_state_t chunk_state;
    logic         fill_accept;
 +  logic         release_seen;
++  logic         release_pulse;
 +  logic         release_act;
    logic         beat_valid;
    logic [10:0]  beat_addr;
    logic [127:0] beat_data;
-@@ -43,6 +53,26 @@
+@@ -43,6 +54,28 @@
    assign fill_ready = (chunk_state != CHUNK_LOADED) & ~in_reset;
    assign fill_accept = fill_valid & fill_ready;
  
 +  // release by CLEAR bit 2
-+  // release_request comes from ctl_clk and stays high for two clk cycles; release_seen keeps
-+  // only the first, so that a fill that ends or a job that ends in the first is not released in
-+  // the second. It needs no reset: the control reset holds release_request low.
++  // release_request comes from ctl_clk, stays high for two clk cycles, and the control reset can drop
++  // it at any time. Only release_seen and release_pulse sample it, and the
++  // release is decided from release_pulse in the cycle after the ctl_clk edge that registers CLEAR
++  // bits 0 and 1: a control reset before that edge drops all three bits, and one after it none.
++  // Neither register needs a reset, because the control reset holds release_request low.
 +  always_ff @(posedge clk) begin
 +    release_seen <= release_request;
++    release_pulse <= release_request & release_seen;
 +  end
 +
-+  assign release_act = release_request & ~release_seen & (chunk_state == CHUNK_LOADED)
-+                       & ~status_busy & ~job_start;
++  assign release_act = release_pulse & (chunk_state == CHUNK_LOADED) & ~status_busy & ~job_start;
 +
 +  // RELEASED is sticky like the error bits: a release in the cycle of a clear is kept.
 +  always_ff @(posedge clk) begin
@@ -110,7 +113,7 @@ diff -ru a/rtl/fill_router.sv b/rtl/fill_router.sv
    // chunk state
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -62,7 +92,7 @@
+@@ -62,7 +95,7 @@
            end
          end
          CHUNK_LOADED: begin
@@ -119,7 +122,7 @@ diff -ru a/rtl/fill_router.sv b/rtl/fill_router.sv
              chunk_state <= CHUNK_EMPTY;
            end
          end
-@@ -82,7 +112,7 @@
+@@ -82,7 +115,7 @@
      if (reset) begin
        chunk_loaded <= 1'b0;
      end else begin
@@ -128,9 +131,9 @@ diff -ru a/rtl/fill_router.sv b/rtl/fill_router.sv
      end
    end
  
-diff -ru a/rtl/gather_engine.sv b/rtl/gather_engine.sv
+diff -ru a/rtl/gather_engine.sv c/rtl/gather_engine.sv
 --- a/rtl/gather_engine.sv
-+++ b/rtl/gather_engine.sv
++++ c/rtl/gather_engine.sv
 @@ -119,6 +119,9 @@
    logic             chunk_loaded;
    logic             chunk_release;
@@ -175,9 +178,9 @@ diff -ru a/rtl/gather_engine.sv b/rtl/gather_engine.sv
      .config_enable(config_enable),
      .config_levels(config_levels),
      .config_offset_base(config_offset_base),
-diff -ru a/rtl/level_sequencer.sv b/rtl/level_sequencer.sv
+diff -ru a/rtl/level_sequencer.sv c/rtl/level_sequencer.sv
 --- a/rtl/level_sequencer.sv
-+++ b/rtl/level_sequencer.sv
++++ c/rtl/level_sequencer.sv
 @@ -20,6 +20,8 @@
    // chunk state
    input  logic                  chunk_loaded,

@@ -21,7 +21,12 @@ bench-ci:
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: model bench-ci reset-xcheck request-latency queue-fill scan-cases flow-ci early-ci
+# Revision 2's RTL and bench, on the patched copy
+.PHONY: bench-ci-eco1
+bench-ci-eco1: eco1-copy
+	signoff run signoff/gather_engine_eco1.toml --only $(CI_CHECKS) --out build/signoff/ci_engine_eco1 -j $(NUM_CORES)
+
+ci: model bench-ci bench-ci-eco1 reset-xcheck request-latency queue-fill scan-cases flow-ci early-ci
 
 # Four-state reset check on the RTL, and its bad case, which must fail with exit 1
 .PHONY: reset-xcheck

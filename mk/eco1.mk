@@ -40,10 +40,11 @@ eco1-bench: eco1-copy
 # special wiring, spliced into the patched DEF and from there put into the patched database, which
 # the flow's own report and GDS steps finish.
 ECO1_START := $(ENGINE_ECO_RESULTS)
-ECO1_RESULTS := build/gather_engine/results/asap7/gather_engine/eco1
+ECO1_VARIANT ?= eco1
+ECO1_RESULTS := build/gather_engine/results/asap7/gather_engine/$(ECO1_VARIANT)
 ECO1_INPUTS := flow/gather_engine_eco1/eco.tcl flow/lib/eco_scratch_route.tcl flow/lib/eco_load_routes.tcl scripts/def_splice
 
-eco1_orfs = $(call orfs,gather_engine,FLOW_VARIANT=eco1 $(1))
+eco1_orfs = $(call orfs,gather_engine,FLOW_VARIANT=$(ECO1_VARIANT) $(1))
 
 .PHONY: eco1-gather_engine
 eco1-gather_engine: eco-gather_engine
@@ -127,3 +128,12 @@ splice-broken-eco1:
 	    test $$? -eq 1
 	grep -q 'missing: eco1_release_act' $(ECO1_DIR)/broken/splice.log
 	@echo "splice-broken-eco1: the missing net is reported"
+
+# Hand-off views of revision 2 in build/handoff/eco1: the slice's as in release 1.1, and the top's from
+# ECO 1's layout and sign-off, with the ECO's change list (the spares used and the nets changed)
+.PHONY: handoff-eco1
+handoff-eco1:
+	$(MAKE) --no-print-directory handoff-gather_slice handoff-gather_engine HANDOFF_DIR=build/handoff/eco1 \
+	    ENGINE_HANDOFF_RESULTS=$(ECO1_RESULTS) ENGINE_HANDOFF_SIGNOFF=$(ECO1_SIGNOFF) \
+	    HANDOFF_SPARE_ARGS_gather_engine="--used $(ECO1_RESULTS)/eco1_spares.txt" \
+	    HANDOFF_EXTRA_gather_engine="$(ECO1_RESULTS)/eco1_spares.txt $(ECO1_RESULTS)/eco1_nets.txt"

@@ -44,15 +44,17 @@ define handoff_common
 	    cp $(3)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1).partial/$(1)_$$corner.spef || exit 1; \
 	done
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1).partial/
-	scripts/spare_check --level $(1) --db $(2)/6_final.odb --out $(HANDOFF_WORK)/$(1)/spares.txt
+	scripts/spare_check --level $(1) --db $(2)/6_final.odb $(HANDOFF_SPARE_ARGS_$(1)) --out $(HANDOFF_WORK)/$(1)/spares.txt
 	cp $(HANDOFF_WORK)/$(1)/spares.txt $(HANDOFF_DIR)/$(1).partial/$(1)_spares.txt
 	for mode in func shift; do for corner in $(HANDOFF_EXTRACTION); do \
 	    cp $(3)/timing/$$mode/$$corner/effective.sdc $(HANDOFF_DIR)/$(1).partial/$(1)_$${mode}_$${corner}_resolved.sdc || exit 1; \
 	done; done
 endef
 
-# Manifest, then the finished folder in place of the partial one
+# Manifest, then the finished folder in place of the partial one. HANDOFF_EXTRA_LEVEL names more
+# files for the folder, such as an ECO's change list.
 define handoff_finish
+	$(if $(HANDOFF_EXTRA_$(1)),cp $(HANDOFF_EXTRA_$(1)) $(HANDOFF_DIR)/$(1).partial/)
 	scripts/handoff_manifest --level $(1) --results $(2) --signoff $(3) $(HANDOFF_DIR)/$(1).partial
 	mv $(HANDOFF_DIR)/$(1).partial $(HANDOFF_DIR)/$(1)
 	@ls -l $(HANDOFF_DIR)/$(1)
@@ -64,6 +66,7 @@ endef
 handoff:
 	$(MAKE) --no-print-directory handoff-gather_slice
 	$(MAKE) --no-print-directory handoff-gather_engine
+	$(MAKE) --no-print-directory handoff-eco1
 
 # gather_slice: the views that the top was signed off with are copied.
 SLICE_HANDOFF_VIEWS = $(SLICE_VIEWS)/gather_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/gather_slice_$(corner).lib)

@@ -10,7 +10,7 @@
 #   registers/_0986_                     control reset, inverted
 #   registers/_0194_                     write_data[2], inverted
 #   registers/_0006_                     read_pending, inverted
-#   registers/_0631_, registers/_0905_   read_word selects ID and STATUS
+#   registers/_0631_, registers/net6551  read_word selects ID and STATUS (the second a buffer's output)
 #   fill/_455_                           chunk state Loaded
 #   fill/_452_, net523                   fill beat accepted, and fill_last
 #   fill/_454_                           core reset, inverted
@@ -35,9 +35,11 @@ set spare_roles {
     release_request     spare_c04_aoi22  {A1 eco1_clear_select_n A2 eco1_clear_select_n
                                           B1 registers/_0194_ B2 registers/_0194_ Y eco1_release_request}
     release_seen        spare_c00_dff_0  {D eco1_release_request}
-    request_first_n     spare_c00_nand2  {A eco1_release_request B qn:release_seen Y eco1_request_first_n}
+    release_seen_q      spare_c00_inv_1  {A qn:release_seen Y eco1_release_seen}
+    release_pulse_next  spare_c00_and2   {A eco1_release_request B eco1_release_seen Y eco1_release_pulse_next}
+    release_pulse       spare_c06_dff_0  {D eco1_release_pulse_next}
     idle_loaded_n       spare_c00_oai22  {A1 fill/_455_ B1 sequencer/_0076_ Y eco1_idle_loaded_n}
-    release_ready_n     spare_c00_or2    {A eco1_request_first_n B eco1_idle_loaded_n Y eco1_release_ready_n}
+    release_ready_n     spare_c00_or2    {A qn:release_pulse B eco1_idle_loaded_n Y eco1_release_ready_n}
     release_act         spare_c00_nor2   {A eco1_release_ready_n B sequencer/_1646_ Y eco1_release_act}
     release_act_n       spare_c00_inv_0  {A eco1_release_act Y eco1_release_act_n}
     loaded_next         spare_c00_ao22   {A1 fill/_459_ A2 eco1_release_act_n B1 net523 B2 fill/_452_
@@ -54,7 +56,7 @@ set spare_roles {
     read_data_1         spare_c04_ao22   {A1 eco1_read_pending A2 registers/_0631_
                                           B1 registers/_0391_ B2 registers/_0391_ Y eco1_read_data_1}
     read_released       spare_c05_nor2   {A registers/_0006_ B qn:released Y eco1_read_released}
-    read_data_5         spare_c05_ao22   {A1 eco1_read_released A2 registers/_0905_
+    read_data_5         spare_c05_ao22   {A1 eco1_read_released A2 registers/net6551
                                           B1 registers/_0387_ B2 registers/_0387_ Y eco1_read_data_5}
 }
 
