@@ -224,6 +224,103 @@ work. Each finding changed the plan.
        route stage repairs and while the ECO edits (specification, `Spare cells`).
      - ``scripts/spare_check``'s resized and dont_touch rules on both levels' final databases
 
+Release 1.2 plan: metal-only ECO 1
+-----------------------------------
+
+A reading of the ECO 1 plan (chunk release, ``RELEASED`` and the revision ``ID``, made on the top's
+spare cells) before the work. Each finding changed the plan. Y5 to Y7 were found later. Y5 came from
+the testbench on the revision 2 RTL and Y6 from a reading of that RTL, and each moved the ``clk`` cycle
+in which the release is decided. Y7 came from the first ECO build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The ``CLEAR`` decode is a ``ctl_clk`` signal and stays high for two ``clk`` cycles. A
+       ``fill_last`` beat is accepted in the first while the chunk is Filling, so nothing acts. In the
+       second the chunk is Loaded and ``chunk_loaded`` is still 0, so no job can start and ``BUSY`` is
+       0, and the release drops the chunk that has just been loaded. The same happens when ``BUSY``
+       falls between the two cycles.
+     - high
+     - One ``clk`` cycle decides, and the interface names it. Two ``clk`` flip-flops sample the
+       decode, ``release_seen`` and ``release_pulse`` (``release_request & release_seen``), and
+       ``release_act`` is taken from ``release_pulse``, which is 1 only in the cycle after the commit
+       cycle. A ``fill_last`` beat accepted in either cycle of the decode then comes before the release,
+       which acts on that chunk as the interface states. The first cycle of the decode decided at first
+       (``~release_seen``), and Y5 and Y6 moved the decision to where it is now.
+     - ``+test=chunks`` (releases from the cycle before to two cycles after a ``fill_last`` beat and a
+       middle fill beat, and from the cycle before to the cycle after a job start), at RTL and on the
+       ECO netlist (gate-level runs of ``gather_engine_eco1``)
+   * - Y2
+     - The write is committed in the ``ctl_clk`` cycle in which the synchronized control reset first
+       asserts. ``clear_errors`` and ``clear_counters`` take the reset and never act, and the write gets
+       no response, but an ungated bit-2 decode still releases the chunk.
+     - medium
+     - The bit-2 decode is gated by the control reset, as bits 0 and 1 are, in the RTL and in the ECO.
+     - ``+test=resets`` (a control reset at its minimum length asserted in each ``clk`` cycle from the
+       one that ends on the handshake of a ``CLEAR`` of all three bits to the second after its commit
+       cycle, with all three bits acting or none), at RTL and on the ECO netlist (gate-level runs of
+       ``gather_engine_eco1``)
+   * - Y3
+     - The router moves neighbours and clock trunks whatever their wire type, and the project's ECO
+       route removes the whole wiring of every net whose pins change and, on a pin-access failure, of
+       the nets near the changed cells. Any such net with M6 or M7 wiring changes those masks, against
+       the plan's promise and a ``[frozen]`` table that holds them.
+     - high
+     - The changed nets are routed in a scratch session from the start DEF, with every other net
+       special and signal routing on M2 to M5, and their wiring is spliced into the patched DEF. Taps
+       are chosen on nets whose wiring stays below M6.
+     - the ``[frozen]`` layer items of ``gather_engine_eco1``
+   * - Y4
+     - The release acts, the blocked fill source loads a short chunk at once, and software reads
+       ``LOADED`` = 1 and takes the release as not acted. A second release then drops the new chunk.
+     - medium
+     - ``STATUS`` bit 5 ``RELEASED``, sticky, set when a release acts and cleared with the error bits.
+     - ``+test=chunks`` (a release in the cycle before a held-off one-beat chunk, with ``LOADED`` and
+       ``RELEASED`` both read as 1) and ``+test=status`` (``RELEASED`` kept through a fill and a job,
+       cleared by bit 0), at RTL and on the ECO netlist (gate-level runs of ``gather_engine_eco1``)
+   * - Y5
+     - With the release decided in the first ``clk`` cycle of the commit, a control reset asserted
+       (``ctl_rst_n`` falling) in the second cycle comes before the ``ctl_clk`` edge that registers
+       ``CLEAR`` bits 0 and 1 and the response. It drops them, while the chunk has already been
+       released and ``RELEASED`` is set. A control reset that drops bits 0 and 1 must drop bit 2 too.
+     - medium
+     - The release is decided only from what was registered on that ``ctl_clk`` edge. Y5 first moved
+       the decision to the second ``clk`` cycle of the commit, which ends on the edge, and Y6 then to
+       ``release_pulse``, which is set on it. A control reset asserted at any time before the edge
+       drops all three bits.
+     - ``+test=resets`` (the cases of Y2, which also check that the write is dropped when the reset
+       comes in either ``clk`` cycle of its commit cycle and carried out when it comes later), at RTL
+       and on the ECO netlist (gate-level runs of ``gather_engine_eco1``)
+   * - Y6
+     - With the release decided in the second ``clk`` cycle of the commit, the decode went straight into
+       the D pins of ``chunk_state``, ``chunk_loaded`` and ``RELEASED``. It is gated by the control
+       reset, which asserts asynchronously (``ctl_rst_n`` falling), so the control reset reached those
+       ``clk`` flip-flops without a ``clk`` register. A ``ctl_rst_n`` edge inside the setup and hold
+       window of the deciding edge can leave them disagreeing, for example Empty with ``chunk_loaded``
+       still 1, and that partial release persists.
+     - medium
+     - ``release_seen`` and ``release_pulse`` alone sample the decode, and the release is decided from
+       ``release_pulse`` in the cycle after the commit cycle, so the three flip-flops all take it from
+       one register.
+     - ``+test=resets`` (a control reset at its minimum length in each ``clk`` cycle around the write,
+       the cases of Y2), at RTL and on the ECO netlist (gate-level runs of ``gather_engine_eco1``).
+       The bench asserts the reset between ``clk`` edges, and the metastable window itself is not
+       simulated.
+   * - Y7
+     - The first ECO build tapped the ``STATUS`` select for ``RELEASED`` at the output of a
+       ``NOR5xp2`` and ran it 19.6 um to the spare. Its slew at SS was 289 ps against the 320 ps limit,
+       which leaves 31 ps of margin on a weak driver.
+     - low
+     - The ECO taps the same select at the output of its buffer (``registers/net6551``).
+     - the electrical check of ``gather_engine_eco1``
+
 Known weaknesses
 ----------------
 

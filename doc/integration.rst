@@ -19,7 +19,8 @@ The filter stage drives the selection stream, the decompressor drives the fill p
 writer takes both output streams. Each of them must follow three rules that the engine cannot check.
 
 * The filter stage marks the last job on each chunk with ``sel_tuser`` on that job's ``sel_tlast``
-  beat. Until such a job ends the chunk stays loaded and the fill port stays closed.
+  beat. Until such a job ends the chunk stays loaded and the fill port stays closed. From release 1.2
+  software can recover a chunk whose last job was not marked (see `Releasing a chunk`_).
 * The decompressor sends a whole chunk as one burst ending with ``fill_last``, in ascending order and
   in whole bank words. A chunk can be loaded one array at a time only if ``fill_last`` is held back
   to the last beat of the last array.
@@ -139,21 +140,62 @@ each reset pin to its synchronizer is held to one ``clk`` period.
      - ``sel_tready``, ``fill_ready``, ``off_tvalid`` and ``val_tvalid`` are 0 from the first ``clk``
        cycle of the reset until at most six ``clk`` cycles after ``rst_n`` rises
      - discards every job and waiting selection beat, returns the chunk state to Empty and clears the
-       error bits and counters. The banks keep their contents but are not read until a new fill ends.
-       The control registers keep their values.
+       error bits, ``RELEASED`` and the counters. The banks keep their contents but are not read until a
+       new fill ends. The control registers keep their values.
    * - ``ctl_rst_n``
      - 4 ``ctl_clk`` cycles
      - the AXI4-Lite ready and valid outputs are 0 from the first ``ctl_clk`` cycle of the reset until
        at most four ``ctl_clk`` cycles after ``ctl_rst_n`` rises
      - returns every register to its reset value, so ``ENABLE`` is 0. A running job completes with the
-       configuration it captured, and waiting jobs wait until ``ENABLE`` is set again. A clear that
-       has not acted yet is dropped, and the error bits and counters are kept.
+       configuration it captured, and waiting jobs wait until ``ENABLE`` is set again. A write that has
+       not been registered when the reset asserts is dropped with every ``CLEAR`` bit in it, the
+       release included. The error bits, ``RELEASED`` and the counters are kept.
 
 An AXI4-Lite transaction that is under way when the control reset asserts is dropped, and the master
 must drop it too. A port accepts a transfer in its first cycle after reset. A typical start holds
 both resets for at least four ``ctl_clk`` cycles, releases them, writes the level configuration over
 AXI4-Lite, sets ``ENABLE``, loads a chunk and then sends jobs. *Gather engine interface* (Resets) has
 the full rules.
+
+Releasing a chunk
+-----------------
+
+Release 1.2 is revision 2 of the engine (``ID`` ``0x54474532``). It adds a release of the chunk by
+software, for the case where the last job on a chunk came without ``sel_tuser``. In release 1.1 only a
+core reset recovers from that, and it also drops every waiting job, the counters and the error bits.
+
+Software releases a chunk as follows:
+
+1. Wait until every output of the jobs on the chunk has been taken, so that ``BUSY`` reads 0. A
+   release while ``BUSY`` is 1, or in the cycle in which a job starts, does nothing.
+2. Write ``0x4`` to ``CLEAR`` (bit 2 alone). With bit 0 in the same write, ``RELEASED`` reads 0 even
+   when the release acts.
+3. Read ``STATUS`` once the write response has come. ``RELEASED`` (bit 5) at 1 means that the release
+   acted. ``LOADED`` alone cannot tell, because a decompressor that was waiting starts the next chunk
+   in the cycle after the release and may have finished it before the read.
+4. Write ``0x1`` to ``CLEAR`` to clear ``RELEASED``. This clears the error bits as well, so read them
+   first if they are needed.
+
+If ``RELEASED`` reads 0, the chunk was not Loaded, or a job was under way or started in the cycle of
+the release, and software may try again once ``BUSY`` is 0. Selection beats that are already in the
+engine stay queued and run on the next chunk, as jobs behind a marked last job do. *Gather engine
+interface* (Releasing a chunk, and Where requests meet) gives the exact cycles.
+
+Software written for revision 1 runs on revision 2, with three differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Revision 1 software sees
+   * - ``ID``
+     - ``0x54474532`` in place of ``0x54474531``. Software that checks the exact value must accept both.
+   * - ``STATUS`` bit 5
+     - 0, unless a release has acted. Software that compares the whole word against an expected value
+       should mask the bit.
+   * - ``CLEAR`` bit 2
+     - Ignored in revision 1, a release now. Software that writes all ones, or ``0x7``, to clear
+       everything releases an idle loaded chunk, so it should write ``0x3``.
 
 Ports
 -----

@@ -4,7 +4,8 @@ Gather engine interface
 The gather engine takes a selection of parent rows from a nested-list column chunk that is held in its
 banks and returns the list offsets of every level and the leaf values of the selected rows. This document
 specifies everything that can be seen at the ports and registers, and is the reference for the
-testbench and the reference model.
+testbench and the reference model. It describes revision 2 of the engine (release 1.2). Revision 1
+(release 1.1) differs only in three register fields, which `Revision 1`_ lists.
 
 Ports
 -----
@@ -206,7 +207,8 @@ The engine keeps one chunk state:
      - Fill port
      - Jobs
    * - Empty
-     - after core reset, and when the last job on a chunk ends
+     - after core reset, when the last job on a chunk ends, and when software releases the chunk
+       (`Releasing a chunk`_)
      - ``fill_ready`` can be 1
      - wait
    * - Filling
@@ -223,7 +225,14 @@ last bank read, the state returns to Empty, and the next fill may start before t
 have all left. Jobs that arrive later wait for the next ``fill_last``. When ``sel_tvalid`` and
 ``fill_valid`` rise in the same cycle in the Empty state, both beats are accepted, and the job waits for
 the chunk. A chunk that is never released blocks the fill port, so the last job on every chunk must be
-marked.
+marked. When it was not, software can release the chunk with ``CLEAR`` bit 2.
+
+A job takes the chunk in the ``clk`` cycle in which it starts. Here and below a beat is accepted in the
+``clk`` cycle at whose end its valid and ready are both sampled high. On an idle engine
+(``BUSY`` 0) with the chunk Loaded and ``ENABLE`` set, a job whose first selection beat is accepted in
+cycle ``n`` starts in cycle ``n + 2``. A job that waits for the chunk starts in cycle ``f + 3``, where
+``f`` is the cycle in which the ``fill_last`` beat is accepted. ``BUSY`` is 1 from the cycle after the
+start.
 
 Jobs
 ----
@@ -367,7 +376,7 @@ listed read zero. Every read-write register resets to zero on the control reset.
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0x54474531``
+     - ``0x54474532`` (revision 1: ``0x54474531``)
    * - ``0x04``
      - ``CONTROL``
      - RW
@@ -380,11 +389,12 @@ listed read zero. Every read-write register resets to zero on the control reset.
      - ``STATUS``
      - RO
      - bit 0 ``OFFSET_CLAMP`` (sticky), bit 1 ``ROW_RANGE`` (sticky), bit 2 ``BUSY``,
-       bit 3 ``LOADED``, bit 4 ``FILLING``
+       bit 3 ``LOADED``, bit 4 ``FILLING``, bit 5 ``RELEASED`` (sticky)
    * - ``0x10``
      - ``CLEAR``
      - WO
-     - bit 0 clears the error bits, bit 1 clears the counters
+     - bit 0 clears the error bits and ``RELEASED``, bit 1 clears the counters, bit 2
+       ``RELEASE_CHUNK`` releases a loaded chunk
    * - ``0x14``
      - ``JOB_COUNT``
      - RO
@@ -433,10 +443,57 @@ a job is accepted on an idle engine, later if the job has to wait for a chunk or
 it falls two ``clk`` cycles after the last beat of the last job under way has been accepted on both
 streams. A job that waits for a chunk or for ``ENABLE`` does not set ``BUSY``.
 
-The error bits and the counters are kept in the ``clk`` domain and are cleared only by the core reset
-and by ``CLEAR``. A counter includes an accepted beat or job from one ``clk`` cycle after its
-handshake. A write to ``CLEAR`` acts for one ``ctl_clk`` cycle. An error or a counted beat that the
-counter takes in the same cycle as the clear is kept, so no event is lost. Counters wrap at 32 bits.
+The error bits, ``RELEASED`` and the counters are kept in the ``clk`` domain and are cleared only by
+the core reset and by ``CLEAR``. A counter includes an accepted beat or job from one ``clk`` cycle after
+its handshake. Bits 0 and 1 of a ``CLEAR`` write act in both ``clk`` cycles of one ``ctl_clk`` cycle
+(cycles 3 and 4 below), so the clear takes effect on the edge that ends cycle 4. An error, a release or
+a counted beat that the register takes in cycle 4 is kept, and one that it takes in cycle 3 is cleared
+with the rest. Counters wrap at 32 bits.
+
+A write is carried out in the ``ctl_clk`` cycle that follows the later of its two handshakes (write
+address and write data), which we call its commit cycle. Counting ``clk`` cycles from the ``ctl_clk``
+edge on which that handshake completes, so that cycle 1 begins on that edge, a write goes through
+these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` cycle
+     - What happens
+   * - 1
+     - First half of the commit cycle. Nothing acts yet.
+   * - 2
+     - Second half of the commit cycle. The ``ctl_clk`` edge at its end registers the write, the three
+       ``CLEAR`` bits included, and the response.
+   * - 3
+     - A written register holds its new value, and ``axil_bvalid`` is 1 from this cycle. Bits 0 and 1
+       act, and ``CLEAR`` bit 2 reaches the core. The release is decided in this cycle and no other.
+   * - 4
+     - Bits 0 and 1 act a second time.
+
+Releasing a chunk
+-----------------
+
+A chunk whose last job comes without ``sel_tuser`` stays Loaded, and the fill port stays closed. Software
+releases it by writing ``CLEAR`` with bit 2 set. The release returns the chunk from Loaded to Empty, as
+the end of a marked last job does, when ``BUSY`` is 0 and no job starts in the one ``clk`` cycle in
+which the release reaches the core (cycle 3 above). In any other state or cycle it does nothing and is
+not kept for later. Jobs that wait, for ``ENABLE`` or behind the chunk, wait for the next ``fill_last``,
+as jobs that arrive after a marked last job do. A fill that was held off starts in the cycle after the
+release.
+
+When a release acts, ``STATUS`` bit 5 ``RELEASED`` is set. It is sticky like the error bits, and bit 0
+of ``CLEAR`` and the core reset clear it. A write with bits 0 and 2 both set releases the chunk and
+leaves ``RELEASED`` at 0. The release sets ``RELEASED`` at the end of cycle 3, and bit 0, which acts
+in cycles 3 and 4, clears it again at the end of cycle 4. ``LOADED`` cannot show whether a release
+acted, because a fill that was waiting can load the next chunk at once.
+
+For example, a column writer has taken every output of an unmarked job, and the decompressor offers the
+next chunk. Software writes ``0x4`` to ``CLEAR``. With the handshake on ``ctl_clk`` edge ``E``, the
+release is decided in cycle 3, which begins on the next ``ctl_clk`` edge. The chunk is Empty from the
+``clk`` edge that ends cycle 3, so ``fill_ready`` is 1 in cycle 4 and the first fill beat is accepted
+in it. A ``STATUS`` read then shows ``RELEASED`` at 1, and ``LOADED`` at 1 if the decompressor has sent
+the whole chunk by then.
 
 Resets
 ------
@@ -453,13 +510,17 @@ Both clocks must run while either reset is asserted.
    * - ``rst_n``
      - 4 ``clk`` cycles
      - Discards every job and waiting selection beat, sets the chunk state to Empty, clears the error
-       bits and counters. Bank contents are kept but not used until a new fill ends. Control registers
+       bits, ``RELEASED`` and the counters. A release that reaches the core during the reset has no
+       effect after it. Bank contents are kept but not used until a new fill ends. Control registers
        keep their values.
    * - ``ctl_rst_n``
      - 4 ``ctl_clk`` cycles
      - Returns every register to its reset value, so ``ENABLE`` is 0. A running job completes with the
-       configuration that it captured, and waiting jobs wait until ``ENABLE`` is set again. A clear
-       that has not acted yet is dropped. Error bits and counters are kept.
+       configuration that it captured, and waiting jobs wait until ``ENABLE`` is set again. A write
+       whose commit cycle has not ended when the reset asserts is dropped whole: it gets no response,
+       no register changes and none of its ``CLEAR`` bits acts, the release included, because bit 2
+       is registered on the edge that ends the commit cycle, as bits 0 and 1 are. A write whose
+       commit cycle has ended is carried out. Error bits, ``RELEASED`` and counters are kept.
 
 From the first ``clk`` cycle of the core reset, ``sel_tready``, ``fill_ready``, ``off_tvalid`` and
 ``val_tvalid`` are 0, and they stay 0 until the core has left reset, no more than six ``clk`` cycles
@@ -491,4 +552,68 @@ Where requests meet
      - The job captures either the old or the new value, so software changes the configuration only
        while no job is waiting.
    * - ``CLEAR`` and an event in the same ``clk`` cycle
-     - The event is kept.
+     - An event that the register takes in cycle 4 of the write is kept. One that it takes in cycle 3
+       is cleared with the rest, as `Registers`_ gives.
+   * - A release and a job start in the same ``clk`` cycle
+     - The job starts and the release does nothing. ``RELEASED`` is not set.
+   * - A release in the cycle before a job would start
+     - The release acts. The job does not start and waits for the next ``fill_last``.
+   * - A release in the cycle after a job start
+     - ``BUSY`` is 1, so the release does nothing.
+   * - A release and a fill beat in the same cycle
+     - The chunk is Empty or Filling in that cycle, so the release does nothing. The beat is accepted.
+   * - A release in the cycle before a fill beat
+     - In Empty or Filling, nothing. On a Loaded chunk with a fill held off and ``BUSY`` at 0, the
+       release acts, ``fill_ready`` rises in the next cycle and the waiting beat is accepted in it.
+   * - A release and a ``fill_last`` beat in the same cycle
+     - The chunk is still Filling (or Empty, for a one-beat burst), so the release does nothing. The
+       chunk is Loaded from the next cycle and stays Loaded, because the write is decided in no other
+       cycle.
+   * - A release in the cycle before a ``fill_last`` beat
+     - In the middle of a burst, nothing. If the held-off fill is a one-beat burst and ``BUSY`` is 0,
+       the release acts, the beat is accepted in the next cycle, and ``LOADED`` and ``RELEASED`` then
+       both read 1.
+   * - A release one or two cycles after a ``fill_last`` beat
+     - The chunk is Loaded and no job can start before cycle ``f + 3``, so with ``BUSY`` at 0 the
+       release acts and drops the chunk that has just been loaded. This includes a ``fill_last`` beat
+       accepted in cycle 1 or 2 of the write, after its handshake.
+   * - A release while Filling, in Empty or while ``BUSY`` is 1
+     - Nothing. ``RELEASED`` is not set.
+   * - A release and the end of a marked last job in the same cycle
+     - The chunk returns to Empty. ``RELEASED`` is not set, because ``BUSY`` covers the marked job
+       until its last output beat.
+   * - ``CLEAR`` bits 0, 1 and 2 in one write
+     - All three act in cycle 3, and bits 0 and 1 again in cycle 4. ``RELEASED`` reads 0 afterwards
+       (`Releasing a chunk`_).
+   * - A release and a control reset
+     - A reset that asserts before the end of the commit cycle, that is before the ``ctl_clk`` edge
+       that ends cycle 2, drops the release with the rest of the write. A later reset leaves all three
+       ``CLEAR`` bits to act.
+   * - A release and a core reset
+     - The core reset wins. After it the chunk is Empty and ``RELEASED`` is 0, whichever cycle of the
+       reset the release reached the core in.
+
+Revision 1
+----------
+
+Release 1.1 carries revision 1. Its ports, timing and registers are those of revision 2 except for
+these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Revision 1
+     - Revision 2
+   * - ``ID``
+     - ``0x54474531``
+     - ``0x54474532``
+   * - ``STATUS`` bit 5
+     - reads 0
+     - ``RELEASED``
+   * - ``CLEAR`` bit 2
+     - ignored
+     - ``RELEASE_CHUNK``
+
+In revision 1 a chunk whose last job was not marked stays Loaded until a core reset, which also drops
+every waiting job, the counters and the error bits.

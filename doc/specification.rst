@@ -99,7 +99,8 @@ Units
      - the offsets and values streams
    * - ``fill_router``
      - ``clk``
-     - fill port, chunk state, broadcast of fill beats to the slices
+     - fill port, chunk state, release by ``CLEAR`` bit 2 and ``RELEASED``, broadcast of fill beats to
+       the slices
 
 SRAMs, clock gates and reset synchronizers are used only through the wrappers ``sram_256x128``,
 ``sram_256x64``, ``sram_256x32``, ``regfile_64x64``, ``clock_gate`` and ``reset_synchronizer``.
@@ -185,6 +186,37 @@ has been issued, and every offset read is over because the leaf pass comes last.
 releases the chunk once, in addition, no value read is outstanding, and the fill router then returns
 the chunk state to Empty. A job behind the released one does not start until the chunk state has
 left Loaded, so it cannot read a chunk that is about to be refilled.
+
+Revision 2 adds a release by software, for a chunk whose last job was not marked. ``control_registers``
+sends ``release_request``, the ``CLEAR`` write decode with bit 2, straight to the fill router without a
+register. It is gated by the control reset as bits 0 and 1 are, and since ``ctl_clk`` is divided from
+``clk`` it stays high for both ``clk`` cycles of the commit cycle. Two ``clk`` flip-flops sample it,
+and the release is decided from the second::
+
+    release_seen  <= release_request
+    release_pulse <= release_request & release_seen
+    release_act    = release_pulse & (chunk_state == LOADED) & ~status_busy & ~job_start
+
+``release_pulse`` is 1 for exactly one cycle, the first after the commit cycle, because two commits are
+at least three ``ctl_clk`` cycles apart. It is set on the ``clk`` edge that coincides with the
+``ctl_clk`` edge registering ``clear_errors``, ``clear_counters`` and the write response, so a control
+reset asserted at any time before that edge drops all three bits, and one asserted later drops none.
+
+The decode must not reach ``chunk_state``, ``chunk_loaded`` or ``RELEASED`` directly. The control
+reset asserts asynchronously and pulls ``release_request`` low at any point in a ``clk`` cycle, and an
+edge close to the ``clk`` edge could then release the chunk in some of those flip-flops and not in
+others, for example Empty with ``chunk_loaded`` still 1. Only ``release_seen`` and ``release_pulse``
+see the decode, and the three state flip-flops all take the release from ``release_pulse`` a cycle
+later. A reset edge inside the setup and hold window can still leave ``release_pulse`` metastable, but
+it then has most of a ``clk`` cycle to settle before they sample it. Neither sampling flip-flop needs a
+reset, because the control reset holds ``release_request`` low.
+
+``job_start`` comes from the sequencer and covers the cycle in which a job takes the chunk, and
+``status_busy`` covers the job from the next cycle until its last output beat. ``release_act`` takes
+``chunk_state`` to Empty and is also a term of ``chunk_loaded``, so no job can start in the next cycle
+on the chunk being released. A third flip-flop holds ``RELEASED``. ``release_act`` sets it,
+``clear_errors`` and the core reset clear it, and a set wins over a clear in the same cycle, as for the
+error bits. ``control_registers`` reads it as ``STATUS`` bit 5.
 
 Throughput
 ----------
