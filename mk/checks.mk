@@ -67,6 +67,6 @@ signoff:
 	    "$(SUBMAKE) queue-fill" "$(SUBMAKE) spares-gather_slice" "$(SUBMAKE) spares-broken"
 	scripts/side_by_side $(SIGNOFF_LOGS)/engine "$(SUBMAKE) signoff-run-gather_engine SIGNOFF_JOBS=$(SIGNOFF_JOBS)" \
 	    "$(SUBMAKE) scan-gather_engine" "$(SUBMAKE) vt-final-gather_engine" "$(SUBMAKE) spares-gather_engine" \
-	    "$(SUBMAKE) eco1-gather_engine eco1-synth"
+	    "$(SUBMAKE) $(ECO1_RESULTS)/6_final.gds eco1-synth"
 	$(SUBMAKE) flat-timing
 	$(SUBMAKE) signoff-gather_engine_eco1

@@ -111,10 +111,10 @@ eco1-paths:
 	scripts/eco_paths --run $(ECO1_SIGNOFF) --views $(SLICE_VIEWS) --sdc constraints/gather_engine_func.sdc \
 	    --endpoints flow/gather_engine_eco1/endpoints.txt --out build/eco1/paths_after.txt
 
-signoff-gather_engine_eco1: eco1-gather_engine
+signoff-gather_engine_eco1: $(ECO1_RESULTS)/6_final.gds
 	scripts/side_by_side $(SIGNOFF_LOGS)/eco1 "$(SUBMAKE) signoff-run-gather_engine_eco1 SIGNOFF_JOBS=$(SIGNOFF_JOBS)" \
 	    "$(SUBMAKE) scan-gather_engine_eco1" "$(SUBMAKE) vt-final-gather_engine_eco1" \
-	    "$(SUBMAKE) spares-gather_engine_eco1" "$(SUBMAKE) spares-broken-eco1"
+	    "$(SUBMAKE) spares-gather_engine_eco1" "$(SUBMAKE) spares-broken-eco1" "$(SUBMAKE) splice-broken-eco1"
 	$(SUBMAKE) flat-timing-eco1 eco1-paths
 
 # Bad case of the splice: the scratch route's DEF without one changed net must fail with exit 1

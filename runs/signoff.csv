@@ -18,6 +18,25 @@ gather_engine,setup_slack_ns,0.015512
 gather_engine,synth_cells,51690
 gather_engine,timed_endpoints,40488
 gather_engine,wire_length_um,387759
+gather_engine_eco1,bench_cycles,9102
+gather_engine_eco1,bench_deep_value_latency_cycles,72
+gather_engine_eco1,bench_leaf_per_cycle,3.813
+gather_engine_eco1,bench_offset_latency_cycles,25
+gather_engine_eco1,bench_peak_beats_per_cycle,1
+gather_engine_eco1,bench_value_latency_cycles,37
+gather_engine_eco1,cell_area_um2,7209.11
+gather_engine_eco1,core_area_um2,60536.2
+gather_engine_eco1,die_area_um2,61644.2
+gather_engine_eco1,excepted_endpoints,16
+gather_engine_eco1,exceptions,6
+gather_engine_eco1,hold_slack_ns,0.007846
+gather_engine_eco1,max_delays_ns,1.111
+gather_engine_eco1,period_ns,1.111
+gather_engine_eco1,power_mw,151.841
+gather_engine_eco1,setup_slack_ns,0.015371
+gather_engine_eco1,synth_cells,51488
+gather_engine_eco1,timed_endpoints,40494
+gather_engine_eco1,wire_length_um,388323
 gather_slice,bench_cycles,9102
 gather_slice,bench_deep_value_latency_cycles,72
 gather_slice,bench_leaf_per_cycle,3.813

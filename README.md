@@ -23,6 +23,12 @@ Release 1.1 adds spare cells at both levels, so that a fix after tape-out change
 takes out hold cells that the fixed causes no longer need. Its targets and figures are below;
 `runs/release_1_1.rst` records the build.
 
+Release 1.2, revision 2 of the top made as a metal-only ECO on release 1.1's spares, is signed off on
+the development build: `signoff run signoff/gather_engine_eco1.toml --record` on commit `bf67e76`'s ECO
+layout gave SIGNOFF PASS, 30 checks passed, with `[frozen]` passing and no cell added, removed, resized
+or moved (`runs/eco1.rst`). Its clean-checkout build with all three configurations in one `make
+signoff`, `--release` and its hand-off views are still open.
+
 ## Targets and results
 
 The figures come from the release 1.1 build (`runs/release_1_1.rst`): `make signoff` in a clean
@@ -115,6 +121,40 @@ Open:
 - The project's flat timing prints a warning for each open output of a spare gate (896), which it reads
   as a net with no load; it fails on any warning while reading parasitics, not on these.
 
+## Release 1.2 (in progress)
+
+Release 1.2 is revision 2 of the top, made as metal-only ECO 1 on release 1.1's routed top: the slice,
+the ports, the pins, the constraints and every cell and its place stay as release 1.1 has them. It adds
+`CLEAR` bit 2 `RELEASE_CHUNK`, which returns a Loaded chunk to Empty when no job is under way, the
+sticky `STATUS` bit 5 `RELEASED`, and `ID` `0x54474532` (interface, sections Releasing a chunk and
+Revision 1). Release 1.1's RTL, bench, constraints and flow scripts are unchanged, so `make` rebuilds
+its database; revision 2's RTL and bench are the patches in `eco/`, which `make eco1-copy` applies to a
+copy and `make eco1-synth` synthesizes with the top's own settings.
+
+- `flow/gather_engine_eco1/eco.tcl` rewires 23 of the top's 760 spares (20 gates and three
+  SDFHx1 flip-flops in clusters c00, c04, c05 and c06) on release 1.1's final top database: spare inputs
+  move off their tie cells onto the new nets, spare outputs drive the changed registers' D pins, and no
+  cell is added, removed, resized or moved. The 54 nets whose pins change are routed again on M2 to M5
+  in a scratch session in which every other net is held as special wiring
+  (`flow/lib/eco_scratch_route.tcl`), spliced into the patched DEF (`scripts/def_splice`) and loaded
+  into the patched database (`flow/lib/eco_load_routes.tcl`); the flow's report and GDS steps finish it
+  as flow variant `eco1` (`make eco1-gather_engine`). The masks that change are M1 (via landings), V1,
+  M2 to M5 and V2 to V4; V5 to V9, M6 to M9 and the base layers are unchanged.
+- `signoff/gather_engine_eco1.toml` includes the locked `gather_engine_eco1.limits.toml` (the top's
+  limits and goals of zero cells added, removed, resized and moved) and judges the ECO's layout against
+  the resynthesized patch, with the patched bench at RTL and on the ECO's netlist, and a `[frozen]`
+  table on release 1.1's final top database that holds the base layers, ports, pins, pin order, outline,
+  clock tree, M6 to M9 and V5 to V9.
+- `scripts/spare_check --used` lists the spares that the ECO used, by the ECO script's roles, and
+  fails a spare that is used but not named (`make spares-broken-eco1`). `make signoff` runs ECO 1 and
+  its sign-off after release 1.1's, and `make handoff` writes revision 2's views with the ECO's change
+  list into `build/handoff/eco1`.
+
+`runs/eco1.rst` records the ECO: the patch, each spare used, the nets and layers, the frozen check, the
+changed paths' slack before and after, and what failed or went unchecked. Review rows Y1 to Y7 in
+`doc/design_review.rst` give the plan's findings and the two that moved the release to the cycle after
+the `CLEAR` decode.
+
 ## Release 1.1
 
 Release 1.1 is built from commit `c4dd7b2`. Changes since release 1.0, all in the flow and its checks
@@ -160,13 +200,14 @@ at 44,000, and its sign-off runs are judged against those.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file (revision 1) |
+| `eco/` | revision 2's RTL and bench patches (ECO 1) |
 | `macros/` | the project's simulation model of `fakeregfile_64x64` |
 | `tb/` | reference model, its self-test and the top-level bench |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow settings and Tcl hooks by level, and shared procedures in `flow/lib` |
-| `scripts/` | cell list, Vt report and excerpts, floorplan check, spare check, hold census, scan-shift simulation and its cell models, four-state reset check, request latency, queue fill, flat timing, bump feed points, file dates, layout picture, path summary, hand-off manifest, side-by-side runner |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels |
+| `flow/` | flow settings and Tcl hooks by level, ECO 1's script (`flow/gather_engine_eco1`), and shared procedures in `flow/lib` |
+| `scripts/` | cell list, Vt report and excerpts, floorplan check, spare check, hold census, DEF splice, net layers, changed paths, scan-shift simulation and its cell models, four-state reset check, request latency, queue fill, flat timing, bump feed points, file dates, layout picture, path summary, hand-off manifest, side-by-side runner |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels and of revision 2 |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 
@@ -183,11 +224,13 @@ bash .ci/run
 ```
 
 runs `make ci`: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage`
-on the top and `--only lock,design` on the slice, the four-state reset check, the request latency
+on the top, again on revision 2's patched copy (`gather_engine_eco1`), and `--only lock,design` on the
+slice, the four-state reset check, the request latency
 check, the queue fill check, the scan shift simulation's own cases, the slice flow through global placement with its flow checks, and `signoff run --early` on
 both levels. `make signoff` rebuilds both levels to GDS (the slice first, each with its scripted ECO stage) and runs
 the sign-off command and the project's own scripts (scan shift, Vt report, flat timing, four-state
-reset check, request latency, queue fill, spare checks), with independent steps side by side. It took
+reset check, request latency, queue fill, spare checks), with independent steps side by side, then ECO 1
+on the top and the same for `gather_engine_eco1`. It took
 2 hours 56 minutes at 8 threads for release 1.1 and is not part of CI. `make handoff` then writes the
 hand-off views into `build/handoff`; `make pictures`, `make vt-excerpts`, `make spare-excerpts` and
 `make hold-census-LEVEL` write the pictures, excerpts and counts that `runs/` keeps. The Makefile first gives every tracked file the date recorded with its content
