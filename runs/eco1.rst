@@ -4,9 +4,15 @@ ECO 1: chunk release, RELEASED and the revision ID on the top's spares
 ECO 1 makes revision 2 of the top in metal alone, on the spare cells that release 1.1 placed. The
 slice does not change. Its start is release 1.1's routed top after its own scripted ECO
 (``build/gather_engine/results/asap7/gather_engine/eco/6_final.odb`` as ``make`` rebuilds it), and
-its result is flow variant ``eco1`` of the top. Every figure here comes from the development build
-of commit ``bf67e76`` (ECO flow at 8 threads, 22:06 to 22:13 UTC; the same script at 4 threads
-gave byte-identical DEF files) and from the sign-off runs named with each table.
+its result is flow variant ``eco1`` of the top. Every figure here comes from the development build:
+the ECO flow of commit ``bf67e76`` at 8 threads (22:06 to 22:13 UTC; the same script at 4 threads gave
+byte-identical DEF files), and ``signoff run signoff/gather_engine_eco1.toml --record`` on it with the
+patches of commit ``3d618ea`` (22:37 to 22:50 UTC, 10 threads), which gave::
+
+    SIGNOFF PASS gather_engine_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``make flat-timing-eco1``, ``make eco1-paths``, the spare checks, the scan shift simulation and
+``make handoff-eco1`` ran on the same outputs.
 
 The patch
 ---------
@@ -163,7 +169,7 @@ M4 on 29, M3 on 7, M2 on one. No M1 wire was drawn; M1 changes only at the landi
 ``flow/lib/eco_load_routes.tcl`` into the patched database, whose DEF then equals the spliced DEF
 byte for byte. The masks that change are M1 (via landings), V1, M2, V2, M3, V3, M4, V4 and M5.
 
-``[frozen]`` of ``gather_engine_eco1`` against the start (sign-off run of the ECO's layout, 22:01 UTC):
+``[frozen]`` of ``gather_engine_eco1`` against the start (the ``--record`` run):
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +235,11 @@ the used spare flip-flops (ps).
      - +566.9
      - no path
      - +40.8
+   * - ``spare_c06_dff_0`` (``release_pulse``)
+     - no path
+     - +533.8
+     - no path
+     - +42.4
    * - ``spare_c00_dff_1`` (``RELEASED``)
      - no path
      - +528.4
@@ -239,7 +250,7 @@ The setup margins fall by 57 to 133 ps, because the next-state nets now run from
 about x = 71 um out to c00 and c06 at 52 to 58 um and back, and stay above 290 ps, so no spare buffer
 was needed. The new paths across ``ctl_clk`` and ``clk`` are timed in one ``clk`` period.
 
-Worst paths of the ECO's top (``scripts/path_summary`` on the same sign-off run) are release 1.1's:
+Worst paths of the ECO's top (``scripts/path_summary`` on the ``--record`` run) are release 1.1's:
 setup SS ``off_tready`` to ``packer/off_port/skid_data[125]``, ``[129]`` and ``[130]`` at +15.4,
 +15.6 and +16.3 ps (release 1.1: +15.5, +15.7, +16.4), each through ``hold8996`` (HB4xp67, 123.1 ps);
 hold SS ``fill_data[49]`` to ``fill/beat_data[49]`` +21.8 ps (+22.0); hold FF
@@ -257,6 +268,9 @@ Other checks
 - ``make splice-broken-eco1``: the splice fails when the scratch route's DEF lacks a changed net.
 - Scan shift simulation through the top and the slices on the ECO's netlist (Verilator): PASS, 9
   chains, 17,961 scan flops, the three used spare flip-flops among them in their original places.
+- ``make handoff-eco1``: revision 2's views in ``build/handoff/eco1`` (GDS, netlists, SPEF at SS, TT
+  and FF, SDC, LEF, Liberty at slow, fast and typical, the spare list and the change list
+  ``eco1_spares.txt`` and ``eco1_nets.txt``), 2 minutes 19 seconds, the top's folder 420 MB.
 
 What failed or went unchecked
 -----------------------------

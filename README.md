@@ -99,8 +99,23 @@ Closed (release 1.1 build, `runs/release_1_1.rst`):
   simulation's own cases in both simulators, the slice flow through global placement with spares and
   its flow checks, and early sign-off of both levels (PARTIAL, every judged check passing).
 
+Closed for release 1.2 on the development build (`runs/eco1.rst`):
+
+- `gather_engine_eco1`: SIGNOFF PASS with `--record` on the ECO's layout of commit `bf67e76`, 30 checks
+  passed, among them `[frozen]` (15 of 15: `cells_added`, `cells_removed`, `cells_resized` and
+  `cells_moved` 0, `nets_rerouted` 54, M6 to M9 and V5 to V9 unchanged), equivalence with the
+  resynthesized patch, the patched bench (12 of 12) and every gate-level run on both netlists,
+  coverage (99.7% lines, 99.2% branches), mutants of the patched RTL (27 of 30, 20 of 20), timing at
+  every corner (setup +15.4 ps at SS, hold +7.8 ps at FF), DRC, LVS and IR drop. Flat timing across the
+  slices and the ECO's top passes (slow setup +5.0 ps, hold +22.9 ps; fast setup +290.2 ps, hold
+  +7.6 ps). The spare check with the ECO's list, its failing case, the splice's failing case and the
+  scan shift simulation through the chains that hold the used spare flip-flops pass.
+
 Open:
 
+- Release 1.2's clean-checkout build: one `make signoff` from a clean checkout giving SIGNOFF PASS for
+  `gather_slice`, `gather_engine` and `gather_engine_eco1`, `--release` for `gather_engine_eco1`, and
+  `make handoff` with revision 2's views.
 - The top's setup margin at SS is +15.5 ps in sign-off and +3.6 ps in flat timing, short of the
   +20 ps aimed at in both (release 1.0: +9.2 and +4.7 ps). The worst paths run from `off_tready` to
   the offset stream's skid registers. The port's trunk still carries a hold cell (HB4xp67, 123.1 ps)
