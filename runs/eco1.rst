@@ -169,6 +169,14 @@ M4 on 29, M3 on 7, M2 on one. No M1 wire was drawn; M1 changes only at the landi
 ``flow/lib/eco_load_routes.tcl`` into the patched database, whose DEF then equals the spliced DEF
 byte for byte. The masks that change are M1 (via landings), V1, M2, V2, M3, V3, M4, V4 and M5.
 
+.. image:: gather_engine_eco1.png
+
+The picture (``make eco1-picture``, ``scripts/eco_picture``) shows the top's west corner from x = 2 to
+76 um and y = 117 to 133 um: every metal from M1 to M5 after the ECO pale, the shapes that the ECO added
+in the colour of their layer (M2 blue, M3 green, M4 violet, M5 orange), and the shapes that it took away
+outlined in red, with the four clusters used and the fill router's state registers outlined. In that
+window the ECO added 308 M2, 454 M3, 207 M4 and 23 M5 shapes (merged) and took away 120, 88, 9 and 1.
+
 ``[frozen]`` of ``gather_engine_eco1`` against the start (the ``--record`` run):
 
 .. list-table::
