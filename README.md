@@ -109,7 +109,10 @@ Closed for release 1.2 on the development build (`runs/eco1.rst`):
   every corner (setup +15.4 ps at SS, hold +7.8 ps at FF), DRC, LVS and IR drop. Flat timing across the
   slices and the ECO's top passes (slow setup +5.0 ps, hold +22.9 ps; fast setup +290.2 ps, hold
   +7.6 ps). The spare check with the ECO's list, its failing case, the splice's failing case and the
-  scan shift simulation through the chains that hold the used spare flip-flops pass.
+  scan shift simulation through the chains that hold the used spare flip-flops pass. `make
+  handoff-eco1` wrote revision 2's views with the ECO's change list.
+- CI on a clean clone of commit `b879d7e` with an empty HOME (`NUM_CORES=4`): exit 0 in 1,054 s,
+  with revision 2's bench, coverage and mutants on the patched copy beside release 1.1's.
 
 Open:
 
