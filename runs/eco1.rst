@@ -274,6 +274,8 @@ Other checks
   with what its output now drives. Its failing case (``make spares-broken-eco1``) uses one more spare
   without naming it and moves one named spare's input, and the check reports both.
 - ``make splice-broken-eco1``: the splice fails when the scratch route's DEF lacks a changed net.
+  ``scripts/eco_paths`` fails on a sign-off folder without its netlist, and ``scripts/eco_picture`` on a
+  missing GDS (both seen once).
 - Scan shift simulation through the top and the slices on the ECO's netlist (Verilator): PASS, 9
   chains, 17,961 scan flops, the three used spare flip-flops among them in their original places.
 - ``make handoff-eco1``: revision 2's views in ``build/handoff/eco1`` (GDS, netlists, SPEF at SS, TT
