@@ -169,7 +169,13 @@ copy and `make eco1-synth` synthesizes with the top's own settings.
   list into `build/handoff/eco1`.
 
 `runs/eco1.rst` records the ECO: the patch, each spare used, the nets and layers, the frozen check, the
-changed paths' slack before and after, and what failed or went unchecked. Review rows Y1 to Y7 in
+changed paths' slack before and after, and what failed or went unchecked.
+
+Release 1.1 is rebuilt from this commit too, since its RTL, bench, constraints and flow scripts are
+unchanged against `c4dd7b2`: `make signoff` builds and signs off both of its levels before it runs
+ECO 1, and `make handoff` writes its views into `build/handoff/gather_slice` and
+`build/handoff/gather_engine` beside revision 2's in `build/handoff/eco1`. Its own commit `c4dd7b2`
+rebuilds it as well. Release 1.0 is rebuilt from its commit, as the section below gives. Review rows Y1 to Y7 in
 `doc/design_review.rst` give the plan's findings and the two that moved the release to the cycle after
 the `CLEAR` decode.
 
