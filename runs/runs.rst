@@ -237,3 +237,13 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 0 router, 0 DRC
      - 7,209.1
      - release_1_1
+   * - top release 1.2 (ECO 1)
+     - gather_engine_eco1
+     - clean ``make signoff`` of ``b879d7e``: metal-only ECO on release 1.1's routed top, 23 spares, 54 nets rerouted on M2 to M5; equal to the development build; SIGNOFF PASS (``make signoff``, ``--release``)
+     - +15.4 (sign-off, SS)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 7,209.1
+     - release_1_2

@@ -23,11 +23,13 @@ Release 1.1 adds spare cells at both levels, so that a fix after tape-out change
 takes out hold cells that the fixed causes no longer need. Its targets and figures are below;
 `runs/release_1_1.rst` records the build.
 
-Release 1.2, revision 2 of the top made as a metal-only ECO on release 1.1's spares, is signed off on
-the development build: `signoff run signoff/gather_engine_eco1.toml --record` on commit `bf67e76`'s ECO
-layout gave SIGNOFF PASS, 30 checks passed, with `[frozen]` passing and no cell added, removed, resized
-or moved (`runs/eco1.rst`). Its clean-checkout build with all three configurations in one `make
-signoff`, `--release` and its hand-off views are still open.
+**Release 1.2** (revision 2 of the top, a metal-only ECO on release 1.1's spares) is signed off.
+`make signoff` from a clean checkout of commit `b879d7e` with an empty build folder, at 8 threads, ran
+through in one go (22:50 to 02:03 UTC) and gave SIGNOFF PASS for `gather_slice`, `gather_engine` and
+`gather_engine_eco1`, the last with `[frozen]` passing and no cell added, removed, resized or moved;
+`signoff run --release` gave SIGNOFF PASS for `gather_engine_eco1` with nothing open.
+`runs/release_1_2.rst` records the build and `runs/eco1.rst` the ECO. The hand-off views of revision 2
+are still to be written from that build (`make handoff`).
 
 ## Targets and results
 
@@ -99,26 +101,28 @@ Closed (release 1.1 build, `runs/release_1_1.rst`):
   simulation's own cases in both simulators, the slice flow through global placement with spares and
   its flow checks, and early sign-off of both levels (PARTIAL, every judged check passing).
 
-Closed for release 1.2 on the development build (`runs/eco1.rst`):
+Closed for release 1.2 (release build, `runs/release_1_2.rst`; development build, `runs/eco1.rst`):
 
-- `gather_engine_eco1`: SIGNOFF PASS with `--record` on the ECO's layout of commit `bf67e76`, 30 checks
-  passed, among them `[frozen]` (15 of 15: `cells_added`, `cells_removed`, `cells_resized` and
-  `cells_moved` 0, `nets_rerouted` 54, M6 to M9 and V5 to V9 unchanged), equivalence with the
-  resynthesized patch, the patched bench (12 of 12) and every gate-level run on both netlists,
-  coverage (99.7% lines, 99.2% branches), mutants of the patched RTL (27 of 30, 20 of 20), timing at
-  every corner (setup +15.4 ps at SS, hold +7.8 ps at FF), DRC, LVS and IR drop. Flat timing across the
-  slices and the ECO's top passes (slow setup +5.0 ps, hold +22.9 ps; fast setup +290.2 ps, hold
-  +7.6 ps). The spare check with the ECO's list, its failing case, the splice's failing case and the
-  scan shift simulation through the chains that hold the used spare flip-flops pass. `make
-  handoff-eco1` wrote revision 2's views with the ECO's change list.
+- `make signoff` from a clean checkout of `b879d7e`: SIGNOFF PASS `gather_slice` (29 passed),
+  `gather_engine` (30 passed) and `gather_engine_eco1` (31 passed) in one run, and `--release` on
+  `gather_engine_eco1` (31 passed). Release 1.1's levels and the ECO's layout repeated the development
+  build byte for byte. `gather_engine_eco1`: `[frozen]` 15 of 15 (`cells_added`, `cells_removed`,
+  `cells_resized` and `cells_moved` 0, `nets_rerouted` 54, M6 to M9 and V5 to V9 unchanged),
+  equivalence with the resynthesized patch, the patched bench (12 of 12) and every gate-level run on
+  both netlists, coverage (99.7% lines, 99.2% branches), mutants of the patched RTL (27 of 30, 20 of
+  20), setup WNS +15.4 / +216.1 / +283.3 ps and hold +21.8 / +14.4 / +7.8 ps at SS / TT / FF, DRC,
+  LVS and IR drop (1.48% VDD, 1.63% VSS). Flat timing across the slices and the ECO's top: slow setup
+  +5.0 ps, hold +22.9 ps; fast setup +290.2 ps, hold +7.6 ps. The spare check with the ECO's list (23
+  used), its failing case, the splice's failing case and the scan shift simulation through the chains
+  that hold the used spare flip-flops passed in the run.
+- `gather_engine_eco1` recorded with `--record` on the development build before the clean run.
 - CI on a clean clone of commit `b879d7e` with an empty HOME (`NUM_CORES=4`): exit 0 in 1,054 s,
   with revision 2's bench, coverage and mutants on the patched copy beside release 1.1's.
 
 Open:
 
-- Release 1.2's clean-checkout build: one `make signoff` from a clean checkout giving SIGNOFF PASS for
-  `gather_slice`, `gather_engine` and `gather_engine_eco1`, `--release` for `gather_engine_eco1`, and
-  `make handoff` with revision 2's views.
+- `make handoff` on the release 1.2 build (revision 2's views with the ECO's change list); the same
+  target wrote them on the development build.
 - The top's setup margin at SS is +15.5 ps in sign-off and +3.6 ps in flat timing, short of the
   +20 ps aimed at in both (release 1.0: +9.2 and +4.7 ps). The worst paths run from `off_tready` to
   the offset stream's skid registers. The port's trunk still carries a hold cell (HB4xp67, 123.1 ps)
@@ -139,9 +143,9 @@ Open:
 - The project's flat timing prints a warning for each open output of a spare gate (896), which it reads
   as a net with no load; it fails on any warning while reading parasitics, not on these.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 is revision 2 of the top, made as metal-only ECO 1 on release 1.1's routed top: the slice,
+Release 1.2 is built from commit `b879d7e`. It is revision 2 of the top, made as metal-only ECO 1 on release 1.1's routed top: the slice,
 the ports, the pins, the constraints and every cell and its place stay as release 1.1 has them. It adds
 `CLEAR` bit 2 `RELEASE_CHUNK`, which returns a Loaded chunk to Empty when no job is under way, the
 sticky `STATUS` bit 5 `RELEASED`, and `ID` `0x54474532` (interface, sections Releasing a chunk and
