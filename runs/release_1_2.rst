@@ -10,7 +10,9 @@ signoff``, without ``--record``, so their ``record`` checks held every main figu
 ``runs/signoff.csv``: release 1.1's rows, and the ``gather_engine_eco1`` rows that the development
 build recorded (``runs/eco1.rst``). ``signoff run --release`` on ``gather_engine_eco1`` ran beside the
 last steps, from the moment the ECO's layout and the patched copy's synthesis were written, and
-``make handoff`` ran afterwards on the same build folder.
+``make handoff`` ran afterwards on the same build folder (02:05 to 02:09, exit 0): release 1.1's views
+in ``build/handoff/gather_slice`` and ``build/handoff/gather_engine``, and revision 2's in
+``build/handoff/eco1`` with the ECO's change list (the top's folder 420 MB, manifest verdict PASS).
 
 .. list-table::
    :header-rows: 1

@@ -28,8 +28,8 @@ takes out hold cells that the fixed causes no longer need. Its targets and figur
 through in one go (22:50 to 02:03 UTC) and gave SIGNOFF PASS for `gather_slice`, `gather_engine` and
 `gather_engine_eco1`, the last with `[frozen]` passing and no cell added, removed, resized or moved;
 `signoff run --release` gave SIGNOFF PASS for `gather_engine_eco1` with nothing open.
-`runs/release_1_2.rst` records the build and `runs/eco1.rst` the ECO. The hand-off views of revision 2
-are still to be written from that build (`make handoff`).
+`make handoff` then wrote release 1.1's views and revision 2's with the ECO's change list (02:05 to
+02:09). `runs/release_1_2.rst` records the build and `runs/eco1.rst` the ECO.
 
 ## Targets and results
 
@@ -119,10 +119,16 @@ Closed for release 1.2 (release build, `runs/release_1_2.rst`; development build
 - CI on a clean clone of commit `b879d7e` with an empty HOME (`NUM_CORES=4`): exit 0 in 1,054 s,
   with revision 2's bench, coverage and mutants on the patched copy beside release 1.1's.
 
+- `make handoff` on the release build (02:05 to 02:09): both levels' views of release 1.1, and
+  revision 2's in `build/handoff/eco1` (the top's folder 420 MB: GDS, netlists, SPEF at SS, TT and FF,
+  SDC, LEF, Liberty at slow, fast and typical, the spare list and the change list `eco1_spares.txt`
+  and `eco1_nets.txt`; manifest verdict PASS).
+
 Open:
 
-- `make handoff` on the release 1.2 build (revision 2's views with the ECO's change list); the same
-  target wrote them on the development build.
+- Release 1.2 leaves release 1.1's rows below as they are, since the ECO does not touch them. The
+  control reset's metastable window at the two registers that sample the `CLEAR` decode is not
+  simulated (review row Y6), and release 1.1's scan test patterns do not fit revision 2.
 - The top's setup margin at SS is +15.5 ps in sign-off and +3.6 ps in flat timing, short of the
   +20 ps aimed at in both (release 1.0: +9.2 and +4.7 ps). The worst paths run from `off_tready` to
   the offset stream's skid registers. The port's trunk still carries a hold cell (HB4xp67, 123.1 ps)
