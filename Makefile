@@ -362,4 +362,6 @@ help:
 
 include mk/checks.mk
 include mk/handoff.mk
-include mk/eco1.mk
+
+# Release 1.2's metal-only ECO on release 1.1's top (mk/eco1.mk, eco/, flow/gather_engine_eco1) applies
+# to release 1.1's RTL and layout only. It is not part of this build and runs at commit b879d7e.

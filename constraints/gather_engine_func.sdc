@@ -22,9 +22,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk ctl_clk}]
 if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Flow only: scan_en changes only in shift mode, whose 10 ns period the shift constraints time.
-    # At the functional period its 10,000 loads failed setup by 220 ps, and the repair then buffered
-    # the enable tree past the slew limit, so only its hold check is kept here.
+    # Flow only: scan_en switches only at the shift clock, and the shift constraints time that switch
+    # at 10 ns. At the functional period its 10,000 loads failed setup by 220 ps, and the repair then
+    # buffered the enable tree past the slew limit, so only its hold check is kept here.
     set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -15,8 +15,8 @@ create_clock -name ctl_clk -period $shift_period [get_ports ctl_clk]
 set_clock_uncertainty -setup 35 [get_clocks {clk ctl_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ctl_clk}]
 
-# Scan enable is held high for the whole shift, so only the scan paths are timed.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free, so that its switch into every SE pin and clock gate, the slices' included,
+# is timed at the shift period like any other input.
 
 # Environment
 set_load 10 [all_outputs]

@@ -321,6 +321,77 @@ in which the release is decided. Y7 came from the first ECO build.
      - The ECO taps the same select at the output of its buffer (``registers/net6551``).
      - the electrical check of ``gather_engine_eco1``
 
+Release 1.3: two RTL faults, scan enable timing and the top's clock gates
+--------------------------------------------------------------------------
+
+Release 1.3 builds revision 2 from its RTL in a new layout of both levels, so rows Y1, Y2 and Y4 to Y6
+above are now covered by the same bench runs at RTL and on the netlists of ``gather_engine``. Rows Y3
+and Y7 concern release 1.2's ECO alone. Z1 and Z2 came from runs of the bench and Z3 and Z4 from a
+reading of the constraints and the RTL. Z5 and Z6 came from a reading of the clock gating plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Job A (``L`` = 3) runs, ``LEVELS`` is written to 1, and job B waits in the input FIFO. The
+       sequencer launches A's last end record in cycle ``t`` and B starts in ``t + 1``, so ``levels``
+       holds B's value from ``t + 2``, when A's end record reaches the stage register and its leaf
+       flag is taken from ``levels``. A's leaf pass then ends without ``record_leaf`` and its marker,
+       and the value stream loses beats, gains a ``val_tlast`` or hangs with ``BUSY`` at 1. A control
+       reset and a new ``ENABLE`` while A runs does the same.
+     - high
+     - The leaf flag is decided in the launch cycle from the captured ``levels`` and carried down the
+       record pipeline beside the level. Every other field that the pipeline takes from the captured
+       configuration is read at the latest in the cycle after the launch, which is still the running
+       job's, because a job's last launch is always its end record.
+     - ``+test=status`` (part ``handover``: all twelve ordered pairs of different ``L`` and two full
+       rewrites, each twice, then a job that fills the range FIFO) and ``+test=resets`` (part
+       ``handover``: the control reset in both ``ctl_clk`` phases), at RTL and on both netlists of
+       ``gather_engine``
+   * - Z2
+     - A ``STATUS`` read whose address handshake falls on the ``ctl_clk`` edge that starts cycle ``f``
+       or ``f + 1`` of a ``fill_last`` beat reads ``LOADED`` 0 and ``FILLING`` 0, because ``LOADED``
+       was the job-start gate ``chunk_loaded``, which rises in cycle ``f + 3``.
+     - medium
+     - ``LOADED`` reads the chunk state. Job starts keep waiting for ``chunk_loaded``.
+     - ``+test=chunks`` (part ``loading``: reads with their handshake in each cycle from ``f - 2`` to
+       ``f + 4`` after three kinds of burst), at RTL and on both netlists of ``gather_engine``
+   * - Z3
+     - The shift constraints held ``scan_en`` at 1 and the functional ones at 0, so no mode timed its
+       switch into about 10,000 SE pins and the clock gates' test enables, at either level.
+     - medium
+     - The shift constraints leave ``scan_en`` free, so both levels time its switch at 100 MHz at every
+       corner, the slices' pins included through their timing models.
+     - sign-off timing of the ``shift`` mode at both levels
+   * - Z4
+     - The top had no clock gate, so its enable-loaded banks were clocked in every cycle, including
+       while the engine is idle or waits for a chunk.
+     - medium
+     - Clock gates on the top's wide enable-loaded banks (specification, Clocks, resets and modes), 119 gates
+       in the RTL.
+     - the bench at RTL and on both netlists, scan shift simulation through every chain, sign-off
+       timing and power of ``gather_engine``
+   * - Z5
+     - A configuration field behind a gate whose enable is the write decode would keep its value
+       through the control reset, because the decode is held low in reset.
+     - medium
+     - The configuration fields' gates are opened by the control reset, as ``clock_gate`` does, and
+       the fields load zero while it is asserted.
+     - ``make reset-xcheck`` and ``+test=resets``
+   * - Z6
+     - A gate on the output ports' skid and output registers would take its enable from ``off_tready``
+       and ``val_tready``, the inputs with the least setup slack in release 1.2 (+15.4 ps at SS), and
+       the gate's setup time comes on top.
+     - low
+     - Not gated. The specification lists the enable-loaded flip-flops that keep a load enable.
+     - sign-off timing of ``gather_engine``
+
 Known weaknesses
 ----------------
 

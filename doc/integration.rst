@@ -176,10 +176,12 @@ Software releases a chunk as follows:
 4. Write ``0x1`` to ``CLEAR`` to clear ``RELEASED``. This clears the error bits as well, so read them
    first if they are needed.
 
-If ``RELEASED`` reads 0, the chunk was not Loaded, or a job was under way or started in the cycle of
-the release, and software may try again once ``BUSY`` is 0. Selection beats that are already in the
-engine stay queued and run on the next chunk, as jobs behind a marked last job do. *Gather engine
-interface* (Releasing a chunk, and Where requests meet) gives the exact cycles.
+If ``RELEASED`` reads 0, the chunk was not Loaded, or a job was under way or started in the cycle of the
+release. A release drops whichever chunk is Loaded when it acts, so software releases, and tries again,
+only while it knows that the loaded chunk is the one whose last job came without ``sel_tuser``. A chunk
+that has been loaded since is not sent again, and the jobs meant for it would wait for good. Selection
+beats that are already in the engine stay queued and run on the next chunk, as jobs behind a marked last
+job do. *Gather engine interface* (Releasing a chunk, and Where requests meet) gives the exact cycles.
 
 Software written for revision 1 runs on revision 2, with three differences:
 

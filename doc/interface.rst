@@ -4,8 +4,11 @@ Gather engine interface
 The gather engine takes a selection of parent rows from a nested-list column chunk that is held in its
 banks and returns the list offsets of every level and the leaf values of the selected rows. This document
 specifies everything that can be seen at the ports and registers, and is the reference for the
-testbench and the reference model. It describes revision 2 of the engine (release 1.2). Revision 1
-(release 1.1) differs only in three register fields, which `Revision 1`_ lists.
+testbench and the reference model. It describes revision 2 of the engine as release 1.3 builds it.
+Revision 1 (release 1.1) differs in three register fields, which `Revision 1`_ lists. Releases 1.1 and
+1.2 also differ in two faults. ``LOADED`` rises only in cycle ``f + 3`` of a ``fill_last`` beat, and a
+job that starts while the previous job still runs can take over ``LEVELS`` for the previous job's last
+record, which corrupts or stops the values stream.
 
 Ports
 -----
@@ -191,8 +194,9 @@ address ``fill_addr``.
 The banks have no write mask and are written in whole words: four consecutive beats form a value word,
 two an offset word, and every validity beat is a whole word. A burst must therefore be ascending and
 cover whole words, that is, the value beats of a burst start at a multiple of four and end one below a
-multiple of four, and the offset beats start even and end odd. Beats outside this rule leave the
-words that they touch undefined. A partial reload with whole words leaves every other word unchanged.
+multiple of four, and the offset beats start even and end odd. A burst may skip whole words and whole
+arrays. Beats outside this rule leave the words that they touch undefined. A partial reload with whole
+words leaves every other word unchanged.
 
 Chunk ownership
 ---------------
@@ -207,9 +211,9 @@ The engine keeps one chunk state:
      - Fill port
      - Jobs
    * - Empty
-     - after core reset, when the last job on a chunk ends, and when software releases the chunk
-       (`Releasing a chunk`_)
-     - ``fill_ready`` can be 1
+     - after core reset, after a marked last job, no later than the cycle in which its last output
+       beat is accepted, and when software releases the chunk (`Releasing a chunk`_)
+     - ``fill_ready`` is 1
      - wait
    * - Filling
      - on the first accepted fill beat
@@ -223,16 +227,16 @@ The engine keeps one chunk state:
 A job whose ``sel_tlast`` beat has ``sel_tuser`` set is the last job on the chunk. When it has made its
 last bank read, the state returns to Empty, and the next fill may start before the job's output beats
 have all left. Jobs that arrive later wait for the next ``fill_last``. When ``sel_tvalid`` and
-``fill_valid`` rise in the same cycle in the Empty state, both beats are accepted, and the job waits for
-the chunk. A chunk that is never released blocks the fill port, so the last job on every chunk must be
-marked. When it was not, software can release the chunk with ``CLEAR`` bit 2.
+``fill_valid`` rise in the same cycle in the Empty state, the fill beat is accepted in that cycle, and
+the selection beat too when the input FIFO has room. Neither waits for the other, and the job then waits
+for the chunk. A chunk that is never released blocks the fill port, so the last job on every chunk must
+be marked. When it was not, software can release the chunk with ``CLEAR`` bit 2.
 
 A job takes the chunk in the ``clk`` cycle in which it starts. Here and below a beat is accepted in the
-``clk`` cycle at whose end its valid and ready are both sampled high. On an idle engine
-(``BUSY`` 0) with the chunk Loaded and ``ENABLE`` set, a job whose first selection beat is accepted in
-cycle ``n`` starts in cycle ``n + 2``. A job that waits for the chunk starts in cycle ``f + 3``, where
-``f`` is the cycle in which the ``fill_last`` beat is accepted. ``BUSY`` is 1 from the cycle after the
-start.
+``clk`` cycle at whose end its valid and ready are both sampled high. With ``ENABLE`` set, a job whose
+first selection beat is accepted in cycle ``n`` on an idle engine (``BUSY`` 0), or that waits for the
+chunk, starts in cycle ``n + 2``, or ``f + 3`` if that is later, where ``f`` is the cycle in which the
+chunk's ``fill_last`` beat is accepted.
 
 Jobs
 ----
@@ -240,7 +244,8 @@ Jobs
 A job is the sequence of selection beats up to and including the ``sel_tlast`` beat. Its rows are the
 row indexes of the lanes that carry a row, in beat order and lane order. A job with no rows (a single
 beat with ``sel_tkeep`` all zero and ``sel_tlast``) is allowed. The engine works on a job in batches of
-up to 256 rows, and on a batch level by level.
+up to 256 rows, and on a batch level by level. Every batch of a job but the last holds exactly 256
+rows, so one selection beat can be split between two batches.
 
 The elements of level 0 in a batch are its rows. For a row ``r`` below ``N_0``::
 
@@ -394,7 +399,7 @@ listed read zero. Every read-write register resets to zero on the control reset.
      - ``CLEAR``
      - WO
      - bit 0 clears the error bits and ``RELEASED``, bit 1 clears the counters, bit 2
-       ``RELEASE_CHUNK`` releases a loaded chunk
+       ``RELEASE_CHUNK`` releases a loaded chunk. Reads 0.
    * - ``0x14``
      - ``JOB_COUNT``
      - RO
@@ -432,23 +437,26 @@ listed read zero. Every read-write register resets to zero on the control reset.
      - RW
      - bits 14:7 of ``LEAF_VALID_BASE``
 
-``k`` runs from 0 to 3. ``N_(k+1)`` for the last level ``L - 1`` is ``LEAF_COUNT``.
+``k`` runs from 0 to 3. ``N_(k+1)`` for the last level ``L - 1`` is ``LEAF_COUNT``. A base field sits
+in the register bits that it has in the index (bits 10:3 of ``LEVELk_OFFSET_BASE`` hold bits 10:3 of
+``OB_k``), so software writes the index itself, and the other bits read 0.
 
 The core captures ``LEVELS`` and every base and count when a job starts, so writes during a job take
 effect from the next job. ``ENABLE`` at 0 keeps waiting jobs from starting, and a running job
 completes.
 
-``BUSY`` is 1 while a job is under way. It rises two ``clk`` cycles after the first selection beat of
-a job is accepted on an idle engine, later if the job has to wait for a chunk or for ``ENABLE``, and
-it falls two ``clk`` cycles after the last beat of the last job under way has been accepted on both
-streams. A job that waits for a chunk or for ``ENABLE`` does not set ``BUSY``.
+``BUSY`` is 1 while a job is under way, from the cycle after the job starts (``n + 3`` on an idle
+engine, as `Chunk ownership`_ gives). It is 0 from cycle ``D + 3``, where ``D`` is the cycle in which
+the last beat of the last job under way is accepted on the later of the two streams. A job that waits
+for a chunk or for ``ENABLE`` does not set ``BUSY``.
 
 The error bits, ``RELEASED`` and the counters are kept in the ``clk`` domain and are cleared only by
-the core reset and by ``CLEAR``. A counter includes an accepted beat or job from one ``clk`` cycle after
-its handshake. Bits 0 and 1 of a ``CLEAR`` write act in both ``clk`` cycles of one ``ctl_clk`` cycle
-(cycles 3 and 4 below), so the clear takes effect on the edge that ends cycle 4. An error, a release or
-a counted beat that the register takes in cycle 4 is kept, and one that it takes in cycle 3 is cleared
-with the rest. Counters wrap at 32 bits.
+the core reset and by ``CLEAR``. Bits 0 and 1 of a ``CLEAR`` write act in both ``clk`` cycles of one
+``ctl_clk`` cycle (cycles 3 and 4 below), so the clear takes effect on the edge that ends cycle 4. An
+error, a release or a counted beat that the register takes in cycle 4 is kept, and one that it takes in
+cycle 3 is cleared with the rest. A beat or job accepted in cycle ``h`` is taken by its counter in
+cycle ``h + 1``, so a beat accepted in cycle 3 of the write is kept and one accepted in cycle 2 is
+cleared. Counters wrap at 32 bits.
 
 A write is carried out in the ``ctl_clk`` cycle that follows the later of its two handshakes (write
 address and write data), which we call its commit cycle. Counting ``clk`` cycles from the ``ctl_clk``
@@ -470,6 +478,9 @@ these cycles:
        act, and ``CLEAR`` bit 2 reaches the core. The release is decided in this cycle and no other.
    * - 4
      - Bits 0 and 1 act a second time.
+
+A read returns ``STATUS`` and the counters as they stand in cycle 2, counted from the read address
+handshake as for a write, and ``axil_rvalid`` is 1 from cycle 3.
 
 Releasing a chunk
 -----------------
@@ -541,7 +552,8 @@ Where requests meet
    * - A fill and a job
      - Never overlap on the banks. The chunk state decides, as `Chunk ownership`_ gives.
    * - Selection and fill beats in the same cycle
-     - Both are accepted in the Empty state. The job waits for ``fill_last``.
+     - In the Empty state the fill beat is accepted in that cycle, and the selection beat too when the
+       input FIFO has room. Neither waits for the other. The job waits for ``fill_last``.
    * - Offset and value reads on one slice's validity bank
      - The offset read goes first and the value read waits a cycle. Outputs do not change.
    * - Two value reads on one slice in a cycle
@@ -550,7 +562,7 @@ Where requests meet
      - Combined in any order. Rows leave in job order.
    * - A register write and a job start in the same cycle
      - The job captures either the old or the new value, so software changes the configuration only
-       while no job is waiting.
+       while ``ENABLE`` is 0 or no job is waiting.
    * - ``CLEAR`` and an event in the same ``clk`` cycle
      - An event that the register takes in cycle 4 of the write is kept. One that it takes in cycle 3
        is cleared with the rest, as `Registers`_ gives.

@@ -315,12 +315,30 @@ by its domain's reset, from the synchronizer's output to the last pipeline stage
 the first cycle of reset. The ``clock_gate`` wrapper passes the clock while its domain is in reset, so
 that registers behind a gate whose enable is itself held in reset still reset.
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
-Every flip-flop except the reset synchronizers is on a scan chain, and no chain mixes ``clk`` and
-``ctl_clk`` flip-flops. Each slice brings out two chains on its own scan pins, and the top puts a
-segment of its own ``clk`` flip-flops in front of each slice chain, which gives eight ``clk`` chains
-and one ``ctl_clk`` chain. Clock gates are the kit's integrated clock gate with its test enable tied to
-``scan_en``.
+The wide register banks that load on an enable sit behind clock gates. In the slice these are the
+request queue entries and read pointer, the fill writer's words, the lanes' response registers and the
+validity cache. In the top they are the entries of every stream FIFO and of the range FIFO, the
+selection pin registers, the reorder combiner's row storage (one gate for each lane of each of its 16
+slots), the configuration that the sequencer captures at a job start, the packer's hold register, the
+offset builder's pass descriptors and saved bases, and in the ``ctl_clk`` domain the configuration
+fields wider than two bits and the read data register. That puts 5,846 of the top's 10,007 RTL
+flip-flops behind 119 gates. Registers that load in every cycle, such as pipeline stages, the requests
+to the slices and the fill router's pin and slice registers, have no enable to gate.
+
+About 1,090 enable-loaded flip-flops of the top keep a load enable. The output and skid registers of
+the two output ports (556) take their enable from ``off_tready`` and ``val_tready`` through a single
+gate, and a clock gate would need it a setup time earlier on the block's tightest input paths. The
+rest are narrow fields of the control logic: the combiner's 6-bit slot tags and flags, and the
+sequencer's, expander's and builder's counters, ranges and running base (9 to 32 bits each).
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz. ``scan_en`` is high
+while the chains shift, and the shift constraints leave it free, so that its switch into every SE pin
+and clock gate is timed at the shift period. Every flip-flop except the reset synchronizers is on a
+scan chain, and no chain mixes ``clk`` and ``ctl_clk`` flip-flops. Each slice brings out two chains on
+its own scan pins, and the top puts a segment of its own ``clk`` flip-flops in front of each slice
+chain, which gives eight ``clk`` chains and one ``ctl_clk`` chain. Clock gates are the kit's integrated
+clock gate with its test enable tied to ``scan_en``, so every flip-flop is clocked while the chains
+shift.
 
 Levels
 ------

@@ -21,12 +21,7 @@ bench-ci:
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-# Revision 2's RTL and bench, on the patched copy
-.PHONY: bench-ci-eco1
-bench-ci-eco1: eco1-copy
-	signoff run signoff/gather_engine_eco1.toml --only $(CI_CHECKS) --out build/signoff/ci_engine_eco1 -j $(NUM_CORES)
-
-ci: model bench-ci bench-ci-eco1 reset-xcheck request-latency queue-fill scan-cases flow-ci early-ci
+ci: model bench-ci reset-xcheck request-latency queue-fill scan-cases flow-ci early-ci
 
 # Four-state reset check on the RTL, and its bad case, which must fail with exit 1
 .PHONY: reset-xcheck
@@ -48,10 +43,9 @@ queue-fill:
 	scripts/queue_fill --out build/queue_fill
 	scripts/queue_fill --out build/queue_fill/case --replace tests/cases/queue_fill_extra_credit.sv; test $$? -eq 1
 
-# Every level to GDS, the sign-off command on each, and the project's own scripts, then ECO 1 on the
-# top and its sign-off. Steps that do not wait on each other run side by side, each as its own make
-# with its log in build/logs/signoff: the slice's checks beside the top's flow, and the top's scan
-# simulation and ECO 1 beside its signoff run. The flows keep NUM_CORES threads, so that they repeat
+# Every level to GDS, the sign-off command on each, and the project's own scripts. Steps that do not
+# wait on each other run side by side, each as its own make with its log in build/logs/signoff: the
+# slice's checks beside the top's flow, and the top's scan simulation beside its signoff run. The flows keep NUM_CORES threads, so that they repeat
 # exactly; a signoff run beside a flow gets SIGNOFF_SIDE_JOBS. Every step runs, and the target fails
 # when any of them fails.
 SIGNOFF_SIDE_JOBS ?= 4
@@ -66,7 +60,5 @@ signoff:
 	    "$(SUBMAKE) vt-final-gather_slice" "$(SUBMAKE) reset-xcheck" "$(SUBMAKE) request-latency" \
 	    "$(SUBMAKE) queue-fill" "$(SUBMAKE) spares-gather_slice" "$(SUBMAKE) spares-broken"
 	scripts/side_by_side $(SIGNOFF_LOGS)/engine "$(SUBMAKE) signoff-run-gather_engine SIGNOFF_JOBS=$(SIGNOFF_JOBS)" \
-	    "$(SUBMAKE) scan-gather_engine" "$(SUBMAKE) vt-final-gather_engine" "$(SUBMAKE) spares-gather_engine" \
-	    "$(SUBMAKE) $(ECO1_RESULTS)/6_final.gds eco1-synth"
+	    "$(SUBMAKE) scan-gather_engine" "$(SUBMAKE) vt-final-gather_engine" "$(SUBMAKE) spares-gather_engine"
 	$(SUBMAKE) flat-timing
-	$(SUBMAKE) signoff-gather_engine_eco1

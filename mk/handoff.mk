@@ -66,7 +66,6 @@ endef
 handoff:
 	$(MAKE) --no-print-directory handoff-gather_slice
 	$(MAKE) --no-print-directory handoff-gather_engine
-	$(MAKE) --no-print-directory handoff-eco1
 
 # gather_slice: the views that the top was signed off with are copied.
 SLICE_HANDOFF_VIEWS = $(SLICE_VIEWS)/gather_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/gather_slice_$(corner).lib)

@@ -7,6 +7,7 @@
 module control_registers (
   input  logic             ctl_clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             in_reset,
 
   // write address
@@ -55,13 +56,16 @@ module control_registers (
   output logic [14:0]      config_leaf_valid_base,
   output logic             clear_errors,
   output logic             clear_counters,
+  // CLEAR bit 2 as the write decode itself, high for the one ctl_clk cycle of the commit
+  output logic             release_request,
 
   // status from clk flops
   input  logic             status_offset_clamp,
   input  logic             status_row_range,
   input  logic             status_busy,
-  input  logic             chunk_loaded,
+  input  logic             loaded,
   input  logic             filling,
+  input  logic             released,
   input  logic [31:0]      job_count,
   input  logic [31:0]      off_beat_count,
   input  logic [31:0]      val_beat_count
@@ -84,7 +88,7 @@ module control_registers (
   localparam logic [7:0] ADDR_LEAF_VALID_BASE = 8'h68;
   localparam int LEVEL_STRIDE_WORDS = 4;
 
-  localparam logic [31:0] ID_VALUE = 32'h5447_4531;
+  localparam logic [31:0] ID_VALUE = 32'h5447_4532;
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
 
   logic        write_address_ready;
@@ -164,16 +168,12 @@ module control_registers (
   end
 
   // configuration registers
+  // The one-word and two-bit fields keep a load enable. Every wider field has a clock gate, which the
+  // control reset opens so that the field is cleared.
   always_ff @(posedge ctl_clk) begin
     if (reset) begin
       config_enable <= 1'b0;
       config_levels <= '0;
-      offset_base <= '0;
-      config_count <= '0;
-      valid_base <= '0;
-      value_base <= '0;
-      config_leaf_count <= '0;
-      leaf_valid_base <= '0;
     end else if (write_commit) begin
       if (write_word == ADDR_CONTROL[7:2]) begin
         config_enable <= write_data[0];
@@ -181,27 +181,88 @@ module control_registers (
       if (write_word == ADDR_LEVELS[7:2]) begin
         config_levels <= write_data[1:0];
       end
-      for (int level = 0; level < 4; level++) begin
-        if (write_word == ADDR_LEVEL_OFFSET_BASE[7:2] + 6'(LEVEL_STRIDE_WORDS * level)) begin
-          offset_base[level] <= write_data[10:3];
-        end
-        if (write_word == ADDR_LEVEL_COUNT[7:2] + 6'(LEVEL_STRIDE_WORDS * level)) begin
-          config_count[level] <= write_data[11:0];
-        end
-        if (write_word == ADDR_LEVEL_VALID_BASE[7:2] + 6'(LEVEL_STRIDE_WORDS * level)) begin
-          valid_base[level] <= write_data[14:7];
-        end
-      end
-      if (write_word == ADDR_LEAF_VALUE_BASE[7:2]) begin
-        value_base <= write_data[11:4];
-      end
-      if (write_word == ADDR_LEAF_COUNT[7:2]) begin
-        config_leaf_count <= write_data[12:0];
-      end
-      if (write_word == ADDR_LEAF_VALID_BASE[7:2]) begin
-        leaf_valid_base <= write_data[14:7];
-      end
     end
+  end
+
+  logic [3:0] offset_base_clk;
+  logic [3:0] count_clk;
+  logic [3:0] valid_base_clk;
+  logic       value_base_clk;
+  logic       leaf_count_clk;
+  logic       leaf_valid_base_clk;
+
+  for (genvar level = 0; level < 4; level++) begin : level_fields
+    clock_gate offset_base_gate (
+      .clk(ctl_clk),
+      .enable(write_commit && write_word == ADDR_LEVEL_OFFSET_BASE[7:2] + 6'(LEVEL_STRIDE_WORDS * level)),
+      .scan_en(scan_en),
+      .reset(reset),
+      .gated_clk(offset_base_clk[level])
+    );
+
+    clock_gate count_gate (
+      .clk(ctl_clk),
+      .enable(write_commit && write_word == ADDR_LEVEL_COUNT[7:2] + 6'(LEVEL_STRIDE_WORDS * level)),
+      .scan_en(scan_en),
+      .reset(reset),
+      .gated_clk(count_clk[level])
+    );
+
+    clock_gate valid_base_gate (
+      .clk(ctl_clk),
+      .enable(write_commit && write_word == ADDR_LEVEL_VALID_BASE[7:2] + 6'(LEVEL_STRIDE_WORDS * level)),
+      .scan_en(scan_en),
+      .reset(reset),
+      .gated_clk(valid_base_clk[level])
+    );
+
+    always_ff @(posedge offset_base_clk[level]) begin
+      offset_base[level] <= reset ? '0 : write_data[10:3];
+    end
+
+    always_ff @(posedge count_clk[level]) begin
+      config_count[level] <= reset ? '0 : write_data[11:0];
+    end
+
+    always_ff @(posedge valid_base_clk[level]) begin
+      valid_base[level] <= reset ? '0 : write_data[14:7];
+    end
+  end
+
+  clock_gate value_base_gate (
+    .clk(ctl_clk),
+    .enable(write_commit && write_word == ADDR_LEAF_VALUE_BASE[7:2]),
+    .scan_en(scan_en),
+    .reset(reset),
+    .gated_clk(value_base_clk)
+  );
+
+  clock_gate leaf_count_gate (
+    .clk(ctl_clk),
+    .enable(write_commit && write_word == ADDR_LEAF_COUNT[7:2]),
+    .scan_en(scan_en),
+    .reset(reset),
+    .gated_clk(leaf_count_clk)
+  );
+
+  clock_gate leaf_valid_base_gate (
+    .clk(ctl_clk),
+    .enable(write_commit && write_word == ADDR_LEAF_VALID_BASE[7:2]),
+    .scan_en(scan_en),
+    .reset(reset),
+    .gated_clk(leaf_valid_base_clk)
+  );
+
+  always_ff @(posedge value_base_clk) begin
+    value_base <= reset ? '0 : write_data[11:4];
+  end
+
+  always_ff @(posedge leaf_count_clk) begin
+    config_leaf_count <= reset ? '0 : write_data[12:0];
+  end
+
+  always_ff @(posedge leaf_valid_base_clk) begin
+    leaf_valid_base <= reset ? '0 : write_data[14:7];
   end
 
   always_comb begin
@@ -225,6 +286,11 @@ module control_registers (
     end
   end
 
+  // CLEAR bit 2 goes to the clk domain as the decode itself, without a register, and is dropped
+  // by the control reset as bits 0 and 1 are: ctl_clk is divided from clk and synchronous, so the
+  // fill router sees it for two clk cycles and decides once, in the cycle after them.
+  assign release_request = write_commit & (write_word == ADDR_CLEAR[7:2]) & write_data[2] & ~reset;
+
   // read select
   // The status inputs come from clk flops with one clk period to read_data,
   // so they go through the final case only and not the level chain above it.
@@ -245,7 +311,7 @@ module control_registers (
       ADDR_ID[7:2]: read_value = ID_VALUE;
       ADDR_CONTROL[7:2]: read_value = 32'(config_enable);
       ADDR_LEVELS[7:2]: read_value = 32'(config_levels);
-      ADDR_STATUS[7:2]: read_value = 32'({filling, chunk_loaded, status_busy, status_row_range, status_offset_clamp});
+      ADDR_STATUS[7:2]: read_value = 32'({released, filling, loaded, status_busy, status_row_range, status_offset_clamp});
       ADDR_JOB_COUNT[7:2]: read_value = job_count;
       ADDR_OFF_BEAT_COUNT[7:2]: read_value = off_beat_count;
       ADDR_VAL_BEAT_COUNT[7:2]: read_value = val_beat_count;
@@ -278,9 +344,20 @@ module control_registers (
     if (read_address_accept) begin
       read_word <= axil_araddr[7:2];
     end
-    if (read_pending) begin
-      read_data <= read_value;
-    end
+  end
+
+  logic read_data_clk;
+
+  clock_gate read_data_gate (
+    .clk(ctl_clk),
+    .enable(read_pending),
+    .scan_en(scan_en),
+    .reset(1'b0),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= read_value;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Chunk owner and fill port. The chunk state goes from EMPTY to FILLING on the
 // first accepted fill beat, to LOADED on the beat with fill_last, and back to
-// EMPTY when the job pipeline releases the chunk. Every accepted beat is
+// EMPTY when the job pipeline releases the chunk, or when software releases it
+// with CLEAR bit 2 while no job is under way. Every accepted beat is
 // registered at the pins and then copied into one register set per slice,
 // which holds only the slice's own lane and its quarter of the validity bits.
 
@@ -19,7 +20,15 @@ module fill_router (
   // job pipeline
   input  logic              chunk_release,
   output logic              chunk_loaded,
+  output logic              loaded,
   output logic              filling,
+
+  // CLEAR bit 2 and RELEASED
+  input  logic              release_request,
+  input  logic              status_busy,
+  input  logic              job_start,
+  input  logic              clear_errors,
+  output logic              released,
 
   // slice broadcast
   output logic [3:0]        fill_valid_slice,
@@ -35,6 +44,9 @@ module fill_router (
 
   chunk_state_t chunk_state;
   logic         fill_accept;
+  logic         release_seen;
+  logic         release_pulse;
+  logic         release_act;
   logic         beat_valid;
   logic [10:0]  beat_addr;
   logic [127:0] beat_data;
@@ -42,6 +54,28 @@ module fill_router (
   // fill handshake
   assign fill_ready = (chunk_state != CHUNK_LOADED) & ~in_reset;
   assign fill_accept = fill_valid & fill_ready;
+
+  // release by CLEAR bit 2
+  // release_request comes from ctl_clk, stays high for two clk cycles, and the control reset can drop
+  // it at any time. Only release_seen and release_pulse sample it, and the
+  // release is decided from release_pulse in the cycle after the ctl_clk edge that registers CLEAR
+  // bits 0 and 1: a control reset before that edge drops all three bits, and one after it none.
+  // Neither register needs a reset, because the control reset holds release_request low.
+  always_ff @(posedge clk) begin
+    release_seen <= release_request;
+    release_pulse <= release_request & release_seen;
+  end
+
+  assign release_act = release_pulse & (chunk_state == CHUNK_LOADED) & ~status_busy & ~job_start;
+
+  // RELEASED is sticky like the error bits: a release in the cycle of a clear is kept.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      released <= 1'b0;
+    end else begin
+      released <= (released & ~clear_errors) | release_act;
+    end
+  end
 
   // chunk state
   always_ff @(posedge clk) begin
@@ -62,7 +96,7 @@ module fill_router (
           end
         end
         CHUNK_LOADED: begin
-          if (chunk_release) begin
+          if (chunk_release || release_act) begin
             chunk_state <= CHUNK_EMPTY;
           end
         end
@@ -73,16 +107,19 @@ module fill_router (
     end
   end
 
+  // STATUS bits
   assign filling = (chunk_state == CHUNK_FILLING);
+  assign loaded = (chunk_state == CHUNK_LOADED);
 
-  // Hold chunk_loaded back until the last beat has left the pin register, so
-  // it rises on the edge that puts that beat into the slices' own input
-  // registers and no job request can reach a slice ahead of it.
+  // Job starts wait for chunk_loaded, which we hold back until the last beat
+  // has left the pin register, so that it rises on the edge that puts that
+  // beat into the slices' own input registers and no job request can reach a
+  // slice ahead of it. STATUS reads the chunk state itself.
   always_ff @(posedge clk) begin
     if (reset) begin
       chunk_loaded <= 1'b0;
     end else begin
-      chunk_loaded <= (chunk_state == CHUNK_LOADED) & ~chunk_release & ~beat_valid;
+      chunk_loaded <= (chunk_state == CHUNK_LOADED) & ~chunk_release & ~release_act & ~beat_valid;
     end
   end
 

@@ -117,12 +117,17 @@ module gather_engine (
   logic [31:0]      off_beat_count;
   logic [31:0]      val_beat_count;
   logic             chunk_loaded;
+  logic             loaded;
   logic             chunk_release;
   logic             filling;
+  logic             release_request;
+  logic             released;
+  logic             job_start;
 
   control_registers registers (
     .ctl_clk(ctl_clk),
     .reset(control_reset),
+    .scan_en(scan_en),
     .in_reset(control_reset),
     .axil_awvalid(axil_awvalid),
     .axil_awready(axil_awready),
@@ -151,11 +156,13 @@ module gather_engine (
     .config_leaf_valid_base(config_leaf_valid_base),
     .clear_errors(clear_errors),
     .clear_counters(clear_counters),
+    .release_request(release_request),
     .status_offset_clamp(status_offset_clamp),
     .status_row_range(status_row_range),
     .status_busy(status_busy),
-    .chunk_loaded(chunk_loaded),
+    .loaded(loaded),
     .filling(filling),
+    .released(released),
     .job_count(job_count),
     .off_beat_count(off_beat_count),
     .val_beat_count(val_beat_count)
@@ -178,7 +185,13 @@ module gather_engine (
     .fill_last(fill_last),
     .chunk_release(chunk_release),
     .chunk_loaded(chunk_loaded),
+    .loaded(loaded),
     .filling(filling),
+    .release_request(release_request),
+    .status_busy(status_busy),
+    .job_start(job_start),
+    .clear_errors(clear_errors),
+    .released(released),
     .fill_valid_slice(fill_valid_slice),
     .fill_addr_slice(fill_addr_slice),
     .fill_data_slice(fill_data_slice)
@@ -227,6 +240,7 @@ module gather_engine (
   level_sequencer sequencer (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .in_reset(in_reset),
     .sel_tvalid(sel_tvalid),
     .sel_tready(sel_tready),
@@ -236,6 +250,7 @@ module gather_engine (
     .sel_tuser(sel_tuser),
     .chunk_loaded(chunk_loaded),
     .chunk_release(chunk_release),
+    .job_start(job_start),
     .config_enable(config_enable),
     .config_levels(config_levels),
     .config_offset_base(config_offset_base),
@@ -331,6 +346,7 @@ module gather_engine (
   range_expander expander (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .record_valid(record_valid),
     .record_null(record_null),
     .record_start(record_start),
@@ -596,6 +612,7 @@ module gather_engine (
   offset_builder builder (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .slot_valid(slot_valid),
     .slot_read(slot_read),
     .slot_rotation(slot_index[1:0]),
@@ -672,6 +689,7 @@ module gather_engine (
   reorder_buffer reorder (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .issue_valid(lane_valid),
     .issue_tag(lane_tag),
     .open_valid(open_valid),
@@ -699,6 +717,7 @@ module gather_engine (
   output_packer packer (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .in_reset(in_reset),
     .element_valid(element_valid),
     .element_count(element_count),

@@ -7,6 +7,7 @@
 module level_sequencer (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   input  logic                  in_reset,
 
   // selection port
@@ -20,6 +21,8 @@ module level_sequencer (
   // chunk state
   input  logic                  chunk_loaded,
   output logic                  chunk_release,
+  // A job starts in this cycle, which blocks a CLEAR release in the same cycle
+  output logic                  job_start,
 
   // configuration
   input  logic                  config_enable,
@@ -143,7 +146,6 @@ module level_sequencer (
   logic             beat_done;
 
   // launch decisions
-  logic             job_start;
   logic             launch;
   kind_t            launch_kind;
   logic             batch_done;
@@ -154,6 +156,7 @@ module level_sequencer (
   selection_fifo input_fifo (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .in_reset(in_reset),
     .sel_tvalid(sel_tvalid),
     .sel_tready(sel_tready),
@@ -332,16 +335,24 @@ module level_sequencer (
   end
 
   // job configuration, captured at job start
-  always_ff @(posedge clk) begin
-    if (job_start) begin
-      levels <= config_levels;
-      offset_base <= config_offset_base;
-      level_count <= config_count;
-      valid_base <= config_valid_base;
-      value_base <= config_value_base;
-      leaf_count <= config_leaf_count;
-      leaf_valid_base <= config_leaf_valid_base;
-    end
+  logic configuration_clk;
+
+  clock_gate configuration_gate (
+    .clk(clk),
+    .enable(job_start),
+    .scan_en(scan_en),
+    .reset(1'b0),
+    .gated_clk(configuration_clk)
+  );
+
+  always_ff @(posedge configuration_clk) begin
+    levels <= config_levels;
+    offset_base <= config_offset_base;
+    level_count <= config_count;
+    valid_base <= config_valid_base;
+    value_base <= config_value_base;
+    leaf_count <= config_leaf_count;
+    leaf_valid_base <= config_leaf_valid_base;
   end
 
   // batch bookkeeping
@@ -413,6 +424,7 @@ module level_sequencer (
   kind_t        launch_type;
   logic [31:0]  launch_row;
   logic [1:0]   launch_level;
+  logic         launch_leaf;
   logic         launch_parity;
   logic         launch_last_batch;
 
@@ -451,6 +463,7 @@ module level_sequencer (
     launch_type <= launch_kind;
     launch_row <= row_pick;
     launch_level <= pass_level;
+    launch_leaf <= (pass_level != 2'd0) && (pass_level == levels);
     launch_parity <= parity;
     launch_last_batch <= last_batch | (head_pop & head_last);
     queue_address <= read_index[7:0];
@@ -474,6 +487,7 @@ module level_sequencer (
     stage_index <= offset_base[0] + launch_row[10:0];
     stage_vindex <= valid_base[0] + launch_row[14:0];
     stage_level <= launch_level;
+    stage_leaf <= launch_leaf;
     stage_parity <= launch_parity;
     stage_last_batch <= launch_last_batch;
     stage_queue <= ~launch_level[0];
@@ -482,7 +496,6 @@ module level_sequencer (
   assign queue_word = stage_queue ? queue_read_data[1] : queue_read_data[0];
   assign range_start = queue_word[12:0];
   assign range_end = queue_word[25:13];
-  assign stage_leaf = (stage_level != 2'd0) && (stage_level == levels);
 
   always_ff @(posedge clk) begin
     if (reset) begin

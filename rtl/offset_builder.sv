@@ -7,6 +7,7 @@
 module offset_builder (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   // offset-lane slot register
   input  logic                  slot_valid,
@@ -148,11 +149,27 @@ module offset_builder (
     desc_in.leaf_valid_base = desc_leaf_valid_base;
   end
 
+  for (genvar parity = 0; parity < 2; parity++) begin : desc_bank
+    logic desc_clk;
+    desc_t stored;
+
+    clock_gate gate (
+      .clk(clk),
+      .enable(desc_write && desc_parity == 1'(parity)),
+      .scan_en(scan_en),
+      .reset(1'b0),
+      .gated_clk(desc_clk)
+    );
+
+    always_ff @(posedge desc_clk) begin
+      stored <= desc_in;
+    end
+
+    assign desc[parity] = stored;
+  end
+
   always_ff @(posedge clk) begin
     for (int parity = 0; parity < 2; parity++) begin
-      if (desc_write && desc_parity == 1'(parity)) begin
-        desc[parity] <= desc_in;
-      end
       if ((desc_write || desc_finish) && desc_parity == 1'(parity)) begin
         pass_last_batch[parity] <= desc_last_batch;
         pass_chunk_last[parity] <= desc_chunk_last;
@@ -413,8 +430,21 @@ module offset_builder (
     end else if (slot_3.read) begin
       base <= base + 32'(length_all_3);
     end
-    if (slot_3.valid && slot_3.finish) begin
-      saved_base[desc_3.level] <= base;
+  end
+
+  for (genvar level = 0; level < 4; level++) begin : saved_base_bank
+    logic saved_clk;
+
+    clock_gate gate (
+      .clk(clk),
+      .enable(slot_3.valid && slot_3.finish && desc_3.level == 2'(level)),
+      .scan_en(scan_en),
+      .reset(1'b0),
+      .gated_clk(saved_clk)
+    );
+
+    always_ff @(posedge saved_clk) begin
+      saved_base[level] <= base;
     end
   end
 

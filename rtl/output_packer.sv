@@ -6,6 +6,7 @@
 module output_packer (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   input  logic                  in_reset,
 
   // output offsets
@@ -145,12 +146,20 @@ module output_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (element_valid) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        hold_data[lane] <= hold_next_present[lane] ? hold_next_data[lane] : '0;
-        hold_vbit[lane] <= hold_next_present[lane] & hold_next_vbit[lane];
-      end
+  logic hold_clk;
+
+  clock_gate hold_gate (
+    .clk(clk),
+    .enable(element_valid),
+    .scan_en(scan_en),
+    .reset(1'b0),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      hold_data[lane] <= hold_next_present[lane] ? hold_next_data[lane] : '0;
+      hold_vbit[lane] <= hold_next_present[lane] & hold_next_vbit[lane];
     end
   end
 
@@ -160,6 +169,7 @@ module output_packer (
   ) beat_fifo (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .push(beat_write),
     .push_data({element_job_end & element_end, element_dest, element_end, beat_mask, beat_vbit, beat_data}),
     .pop(beat_pop),
@@ -233,6 +243,7 @@ module output_packer (
   ) row_fifo (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .push(row_valid),
     .push_data({row_last, row_mask, row_vbit, row_data}),
     .pop(row_pop),

@@ -7,6 +7,7 @@
 module range_expander (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  scan_en,
 
   // level records from the sequencer
   input  logic                                  record_valid,
@@ -113,6 +114,7 @@ module range_expander (
   ) record_fifo (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .push(record_valid),
     .push_data({record_null, record_start, record_end, record_index, record_vindex, record_count,
                 record_parity, record_output, record_leaf, record_marker}),
@@ -279,6 +281,7 @@ module range_expander (
   ) leaf_ranges (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .push(range_push),
     .push_data({range_release, range_job_end, range_count, range_valid_start, range_value_start}),
     .pop_count(range_pop_count),

@@ -5,6 +5,7 @@ module range_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       scan_en,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic [1:0]                 pop_count,
@@ -37,11 +38,24 @@ module range_fifo #(
     end
   end
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // storage, one clock gate an entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : entry_bank
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    clock_gate gate (
+      .clk(clk),
+      .enable(push && write_pointer == POINTER_WIDTH'(entry)),
+      .scan_en(scan_en),
+      .reset(1'b0),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
     end
+
+    assign entries[entry] = stored;
   end
 
   assign head_valid[0] = (count != '0);

@@ -5,6 +5,7 @@
 module reorder_buffer (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  scan_en,
 
   // row commands from the expander register
   input  logic [3:0]                            issue_valid,
@@ -62,6 +63,7 @@ module reorder_buffer (
   reorder_combiner combiner (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_tag(issue_tag),
     .open_valid(open_valid),

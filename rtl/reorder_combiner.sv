@@ -6,6 +6,7 @@
 module reorder_combiner (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  scan_en,
 
   // row commands from the expander register
   input  logic [3:0]                            issue_valid,
@@ -147,11 +148,25 @@ module reorder_combiner (
       if (close_hit[slot]) begin
         slot_last[slot] <= close_last;
       end
-      for (int lane = 0; lane < 4; lane++) begin
-        if (response_hit[slot][lane]) begin
-          slot_data[slot][lane] <= response_select_data[slot][lane];
-          slot_vbit[slot][lane] <= response_select_vbit[slot][lane];
-        end
+    end
+  end
+
+  // row storage, one clock gate a lane of a slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_bank
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_bank
+      logic lane_clk;
+
+      clock_gate gate (
+        .clk(clk),
+        .enable(response_hit[slot][lane]),
+        .scan_en(scan_en),
+        .reset(1'b0),
+        .gated_clk(lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        slot_data[slot][lane] <= response_select_data[slot][lane];
+        slot_vbit[slot][lane] <= response_select_vbit[slot][lane];
       end
     end
   end

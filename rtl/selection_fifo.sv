@@ -3,6 +3,7 @@
 module selection_fifo (
   input  logic          clk,
   input  logic          reset,
+  input  logic          scan_en,
   input  logic          in_reset,
 
   // selection port
@@ -50,13 +51,21 @@ module selection_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      pin_data <= sel_tdata;
-      pin_lanes <= {sel_tkeep[12], sel_tkeep[8], sel_tkeep[4], sel_tkeep[0]};
-      pin_last <= sel_tlast;
-      pin_user <= sel_tuser;
-    end
+  logic pin_clk;
+
+  clock_gate pin_gate (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .reset(1'b0),
+    .gated_clk(pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data <= sel_tdata;
+    pin_lanes <= {sel_tkeep[12], sel_tkeep[8], sel_tkeep[4], sel_tkeep[0]};
+    pin_last <= sel_tlast;
+    pin_user <= sel_tuser;
   end
 
   stream_fifo #(
@@ -65,6 +74,7 @@ module selection_fifo (
   ) beats (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .push(pin_valid),
     .push_data({pin_user, pin_last, pin_lanes, pin_data}),
     .pop(pop),

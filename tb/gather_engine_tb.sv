@@ -8,7 +8,7 @@ module gather_engine_tb;
   import gather_bench_pkg::*;
 
   localparam longint unsigned WATCHDOG_CYCLES = 100000;
-  localparam bit [31:0] ENGINE_ID = 32'h5447_4531;
+  localparam bit [31:0] ENGINE_ID = 32'h5447_4532;
 
   // Register map
   localparam bit [7:0] REGISTER_ID = 8'h00;
@@ -24,6 +24,14 @@ module gather_engine_tb;
   localparam bit [7:0] REGISTER_LEAF_COUNT = 8'h64;
   localparam bit [7:0] REGISTER_LEAF_VALID_BASE = 8'h68;
 
+  // CLEAR and STATUS bits
+  localparam bit [31:0] CLEAR_ERRORS = 32'h1;
+  localparam bit [31:0] CLEAR_COUNTERS = 32'h2;
+  localparam bit [31:0] CLEAR_RELEASE = 32'h4;
+  localparam bit [31:0] STATUS_BUSY = 32'h4;
+  localparam bit [31:0] STATUS_LOADED = 32'h8;
+  localparam bit [31:0] STATUS_FILLING = 32'h10;
+  localparam bit [31:0] STATUS_RELEASED = 32'h20;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -189,6 +197,7 @@ module gather_engine_tb;
   int unsigned chunk_last_jobs = 0;
   int unsigned fills_completed = 0;
   bit [1:0] expected_errors = '0;
+  bit expected_released = 1'b0;
   int unsigned offset_beats_seen = 0;
   int unsigned value_beats_seen = 0;
   int unsigned jobs_seen = 0;
@@ -211,6 +220,7 @@ module gather_engine_tb;
   longint first_value_valid_cycle = -1;
   longint first_fill_accept_cycle = -1;
   longint first_selection_accept_cycle = -1;
+  longint last_fill_accept_cycle = -1;
   int unsigned fill_beats_accepted = 0;
   int unsigned selection_beats_accepted = 0;
 
@@ -276,8 +286,10 @@ module gather_engine_tb;
       fill_beats_accepted++;
       if (first_fill_accept_cycle < 0)
         first_fill_accept_cycle = cycle;
-      if (fill_last)
+      if (fill_last) begin
         fills_completed++;
+        last_fill_accept_cycle = cycle;
+      end
     end else begin
       fill_pending = fill_valid;
     end
@@ -817,7 +829,7 @@ module gather_engine_tb;
   // Quiet engine: no job, no fill, error bits as the jobs so far
   task automatic expect_idle_status_now(bit loaded, string what);
     wait_cycles(16);
-    expect_status({27'b0, 1'b0, loaded, 1'b0, expected_errors}, 32'hFFFF_FFFF, what);
+    expect_status({26'b0, expected_released, 1'b0, loaded, 1'b0, expected_errors}, 32'hFFFF_FFFF, what);
   endtask
 
   task automatic expect_counters_now(string what);
@@ -831,6 +843,7 @@ module gather_engine_tb;
     write_register(REGISTER_CLEAR, 32'h1);
     wait_cycles(8);
     expected_errors = '0;
+    expected_released = 1'b0;
   endtask
 
   task automatic clear_counters();
@@ -839,6 +852,56 @@ module gather_engine_tb;
     offset_beats_seen = 0;
     value_beats_seen = 0;
     jobs_seen = 0;
+  endtask
+
+  // Jobs queued after a release that acts need the next fill
+  function automatic void note_release();
+    chunk_last_jobs++;
+    expected_released = 1'b1;
+  endfunction
+
+  // CLEAR with its address and data offered together, started on a ctl_clk rising edge. Counting
+  // that edge's clk cycle as cycle 0, the handshake is on the edge that ends cycle 3 and the commit
+  // cycle covers clk cycles 4 and 5. The release is decided in cycle 6, the first in which bits 0
+  // and 1 act. A control reset on the way ends the write without a response.
+  localparam int COMMIT_END_CYCLE = 5;
+  localparam int RELEASE_CYCLE = 6;
+  longint anchor_cycle = -1;
+
+  task automatic anchored_clear(bit [31:0] data);
+    int unsigned epoch;
+    int unsigned waited;
+    epoch = ctl_epoch;
+    ctl_drive_point();
+    anchor_cycle = cycle;
+    ctl_drive_point();
+    if (ctl_epoch != epoch)
+      return;
+    if (!axil_awready || !axil_wready)
+      fail("AXI4-Lite write channels not ready for a timed CLEAR");
+    axil_awaddr = REGISTER_CLEAR;
+    axil_awvalid = 1'b1;
+    axil_wdata = data;
+    axil_wstrb = axil_random.next();
+    axil_wvalid = 1'b1;
+    ctl_drive_point();
+    if (ctl_epoch != epoch)
+      return;
+    axil_awvalid = 1'b0;
+    axil_awaddr = axil_random.next();
+    axil_wvalid = 1'b0;
+    axil_wdata = axil_random.next();
+    axil_bready = 1'b1;
+    waited = 0;
+    while (!axil_bvalid) begin
+      ctl_drive_point();
+      if (ctl_epoch != epoch)
+        return;
+      if (++waited > 20)
+        fail("no response to a timed CLEAR");
+    end
+    ctl_drive_point();
+    axil_bready = 1'b0;
   endtask
 
   // Resets, applied on a clk falling edge
@@ -852,6 +915,7 @@ module gather_engine_tb;
     expected_values.delete();
     expected_value_jobs.delete();
     expected_errors = '0;
+    expected_released = 1'b0;
     offset_beats_seen = 0;
     value_beats_seen = 0;
     jobs_seen = 0;
@@ -1866,6 +1930,48 @@ module gather_engine_tb;
              value_beats_seen - beats_before);
     clear_counters();
 
+    // Bit 0 acts in the release cycle and again in the next, so RELEASED is set and then cleared and
+    // reads 0 after a write of all three bits.
+    step("CLEAR bit 2 with bits 0 and 1 in the same write");
+    submit_job(chunk, column, '{clamp_rows[1], column.count[0]});
+    wait_jobs_done("errors before a CLEAR of all three bits");
+    expect_idle_status(1'b1, "errors before a CLEAR of all three bits");
+    write_register(REGISTER_CLEAR, CLEAR_ERRORS | CLEAR_COUNTERS | CLEAR_RELEASE);
+    chunk_last_jobs++;
+    expected_errors = '0;
+    offset_beats_seen = 0;
+    value_beats_seen = 0;
+    jobs_seen = 0;
+    expect_idle_status(1'b0, "CLEAR of all three bits");
+    expect_counters("CLEAR of all three bits");
+    load_chunk(chunk, column_plan(column));
+    submit_job(chunk, column, '{column.count[0]});
+    wait_jobs_done("error before a CLEAR of the counters with a release");
+    write_register(REGISTER_CLEAR, CLEAR_COUNTERS | CLEAR_RELEASE);
+    note_release();
+    offset_beats_seen = 0;
+    value_beats_seen = 0;
+    jobs_seen = 0;
+    expect_idle_status(1'b0, "CLEAR of the counters with a release");
+    expect_counters("CLEAR of the counters with a release");
+    write_register(REGISTER_CLEAR, CLEAR_ERRORS | CLEAR_RELEASE);
+    expected_errors = '0;
+    expected_released = 1'b0;
+    expect_idle_status(1'b0, "CLEAR of the errors with a release in Empty");
+
+    step("RELEASED stays set through a fill, a job and a clear of the counters");
+    load_chunk(chunk, column_plan(column));
+    write_register(REGISTER_CLEAR, CLEAR_RELEASE);
+    note_release();
+    load_chunk(chunk, column_plan(column));
+    submit_job(chunk, column, clean_rows);
+    wait_jobs_done("job after the release");
+    clear_counters();
+    expect_idle_status(1'b1, "RELEASED kept");
+    expect_counters("RELEASED kept");
+    clear_errors();
+    expect_idle_status(1'b1, "RELEASED cleared");
+
     step("Configuration written while a job runs, taken from the next job");
     smaller = column.copy();
     smaller.levels = 2;
@@ -1966,6 +2072,367 @@ module gather_engine_tb;
     expect_counters("reload");
   endtask
 
+  // A chunk with the same offsets, new values and every validity bit inverted
+  function automatic chunk_image changed_chunk(chunk_image chunk);
+    chunk_image changed;
+    changed = chunk.copy();
+    for (int index = 0; index < VALUE_ENTRIES; index++)
+      changed.values[index] = random.next();
+    for (int index = 0; index < VALIDITY_ENTRIES; index++)
+      changed.validity[index] = !chunk.validity[index];
+    return changed;
+  endfunction
+
+  // Loaded chunk back to Empty, RELEASED cleared again
+  task automatic release_chunk();
+    write_register(REGISTER_CLEAR, CLEAR_RELEASE);
+    note_release();
+    clear_errors();
+  endtask
+
+  // CLEAR bit 2 on a chunk that no marked job releases, then timed against job starts and fill beats
+  task automatic test_release();
+    chunk_image chunk_a = new();
+    chunk_image current;
+    chunk_image next;
+    chunk_image swap;
+    column_config column;
+    fill_plan plan;
+    fill_beat_list_t beats;
+    int unsigned filled;
+    int unsigned job;
+    int unsigned tail;
+    int unsigned word;
+
+    column_builder::scramble(chunk_a, random);
+    column = small_column(chunk_a, 2, 30, 0, 0);
+    current = chunk_a;
+    next = changed_chunk(chunk_a);
+    plan = column_plan(column);
+    $display("release column: %s", column.describe());
+    program_column(column);
+
+    step("Release in Empty");
+    write_register(REGISTER_CLEAR, CLEAR_RELEASE);
+    expect_idle_status(1'b0, "release in Empty");
+
+    step("Unmarked last job, then a release; then the same with the next fill already waiting");
+    load_chunk(current, plan);
+    submit_job(current, column, random_rows(20, column.count[0], 0));
+    wait_jobs_done("unmarked last job");
+    expect_idle_status(1'b1, "after the unmarked last job");
+    write_register(REGISTER_CLEAR, CLEAR_RELEASE);
+    note_release();
+    expect_idle_status(1'b0, "released");
+    clear_errors();
+    expect_idle_status(1'b0, "RELEASED cleared with the error bits");
+    load_chunk(current, plan);
+    submit_job(current, column, random_rows(20, column.count[0], 0));
+    wait_jobs_done("second unmarked last job");
+    queue_load(next, plan);
+    filled = fill_beats_accepted;
+    wait_cycles(100);
+    if (fill_beats_accepted != filled)
+      fail("fill accepted while the chunk was loaded");
+    write_register(REGISTER_CLEAR, CLEAR_RELEASE);
+    note_release();
+    wait_load_done("fill behind the release");
+    expect_idle_status(1'b1, "next chunk loaded after the release");
+    submit_job(next, column, random_rows(30, column.count[0], 5));
+    wait_jobs_done("job on the chunk after the release");
+    clear_errors();
+
+    step("A job waiting for ENABLE stays behind the release until the next fill");
+    write_register(REGISTER_CONTROL, 0);
+    note_release();
+    hold_from_job = jobs_submitted;
+    hold_active = 1'b1;
+    submit_job(current, column, random_rows(20, column.count[0], 0));
+    wait_cycles(50);
+    write_register(REGISTER_CLEAR, CLEAR_RELEASE);
+    write_register(REGISTER_CONTROL, 1);
+    expect_idle_status(1'b0, "release with a job waiting for ENABLE");
+    wait_cycles(200);
+    hold_active = 1'b0;
+    load_chunk(current, plan);
+    wait_jobs_done("job after ENABLE and the next fill");
+    release_chunk();
+
+    step("Release while Filling");
+    queue_load(next, plan, 0, 12, 600);
+    filled = fill_beats_accepted + 12;
+    while (fill_beats_accepted < filled)
+      @(negedge clk);
+    write_register(REGISTER_CLEAR, CLEAR_RELEASE);
+    expect_status(STATUS_FILLING, STATUS_FILLING | STATUS_LOADED | STATUS_RELEASED, "release while Filling");
+    wait_load_done("load after a release while Filling");
+    expect_idle_status(1'b1, "load after a release while Filling");
+
+    step("Release while BUSY, and beside a marked job's own release");
+    val_ready_mode = READY_HELD;
+    submit_job(next, column, random_rows(40, column.count[0], 0));
+    wait_cycles(300);
+    write_register(REGISTER_CLEAR, CLEAR_RELEASE);
+    expect_status(STATUS_BUSY | STATUS_LOADED, STATUS_BUSY | STATUS_LOADED | STATUS_RELEASED, "release while BUSY");
+    val_ready_mode = READY_ALWAYS;
+    wait_jobs_done("job across the release");
+    expect_idle_status(1'b1, "after a release while BUSY");
+    val_ready_mode = READY_HELD;
+    submit_job(next, column, random_rows(4, column.count[0], 0), 1'b1);
+    wait_cycles(300);
+    write_register(REGISTER_CLEAR, CLEAR_RELEASE);
+    expect_status(STATUS_BUSY, STATUS_BUSY | STATUS_LOADED | STATUS_RELEASED, "release beside a marked job");
+    val_ready_mode = READY_ALWAYS;
+    wait_jobs_done("marked job");
+    expect_idle_status(1'b0, "after the marked job");
+
+    // The job starts two cycles after its first beat's handshake, so a gap of RELEASE_CYCLE + offset - 2
+    // puts the start offset cycles after the release.
+    step("Releases in the cycle after a job start, in its cycle and in the cycle before it");
+    load_chunk(current, plan);
+    for (int offset = -1; offset <= 1; offset++) begin
+      wait_cycles(16);
+      @(posedge ctl_clk);
+      first_selection_accept_cycle = -1;
+      if (offset == 1)
+        note_release();
+      job = jobs_submitted;
+      submit_job(offset == 1 ? next : current, column, random_rows(12, column.count[0], 0));
+      selection_queue[0].gap = RELEASE_CYCLE + offset - 2;
+      anchored_clear(CLEAR_RELEASE);
+      if (first_selection_accept_cycle != anchor_cycle + RELEASE_CYCLE + offset - 2)
+        fail($sformatf("selection beat taken in cycle %0d from the anchor, not %0d",
+                       first_selection_accept_cycle - anchor_cycle, RELEASE_CYCLE + offset - 2));
+      if (offset == 1) begin
+        hold_from_job = job;
+        hold_active = 1'b1;
+        expect_idle_status(1'b0, "release in the cycle before a job start");
+        hold_active = 1'b0;
+        load_chunk(next, plan);
+        wait_jobs_done("job behind the release");
+        clear_errors();
+        swap = current;
+        current = next;
+        next = swap;
+      end else begin
+        wait_jobs_done("job beside the release");
+        expect_idle_status(1'b1, $sformatf("release %0d cycles after a job start", -offset));
+      end
+    end
+    release_chunk();
+
+    // A middle beat of a burst, then its fill_last beat, from two cycles before the release to the
+    // cycle after it
+    step("Releases against the beats of a burst under way");
+    for (int last = 0; last < 2; last++) begin
+      for (int offset = -2; offset <= 1; offset++) begin
+        beats = plan.beats(next, gap_random, 0, 0, 0);
+        tail = last ? 4 : 8;
+        for (int index = 0; index < beats.size() - tail; index++)
+          fill_queue.push_back(beats[index]);
+        wait_load_done("head of the burst");
+        wait_cycles(4);
+        @(posedge ctl_clk);
+        first_fill_accept_cycle = -1;
+        last_fill_accept_cycle = -1;
+        for (int index = beats.size() - tail; index < beats.size(); index++)
+          fill_queue.push_back(beats[index]);
+        fill_queue[0].gap = last ? RELEASE_CYCLE + offset - 3 : RELEASE_CYCLE + offset;
+        anchored_clear(CLEAR_RELEASE);
+        wait_load_done("tail of the burst");
+        if ((last ? last_fill_accept_cycle : first_fill_accept_cycle) != anchor_cycle + RELEASE_CYCLE + offset)
+          fail($sformatf("%s beat taken in cycle %0d from the anchor, not %0d", last ? "fill_last" : "middle",
+                         (last ? last_fill_accept_cycle : first_fill_accept_cycle) - anchor_cycle,
+                         RELEASE_CYCLE + offset));
+        if (last && offset < 0) begin
+          note_release();
+          expect_idle_status(1'b0, $sformatf("release %0d cycles after fill_last", -offset));
+          load_chunk(next, plan);
+          clear_errors();
+        end else begin
+          expect_idle_status(1'b1, $sformatf("release beside a %s beat", last ? "fill_last" : "middle"));
+        end
+        submit_job(next, column, random_rows(12, column.count[0], 0));
+        wait_jobs_done("job on the burst");
+        release_chunk();
+        swap = current;
+        current = next;
+        next = swap;
+      end
+    end
+
+    step("Releases in the cycle of a first beat on an empty chunk, and in the cycle before a blocked burst");
+    @(posedge ctl_clk);
+    first_fill_accept_cycle = -1;
+    queue_load(next, plan);
+    fill_queue[0].gap = RELEASE_CYCLE;
+    anchored_clear(CLEAR_RELEASE);
+    wait_load_done("burst beside a release in Empty");
+    if (first_fill_accept_cycle != anchor_cycle + RELEASE_CYCLE)
+      fail($sformatf("first beat taken in cycle %0d from the anchor, not %0d", first_fill_accept_cycle - anchor_cycle,
+                     RELEASE_CYCLE));
+    expect_idle_status(1'b1, "release in the cycle of a first beat");
+    queue_load(current, plan);
+    wait_cycles(20);
+    @(posedge ctl_clk);
+    first_fill_accept_cycle = -1;
+    note_release();
+    anchored_clear(CLEAR_RELEASE);
+    if (first_fill_accept_cycle != anchor_cycle + RELEASE_CYCLE + 1)
+      fail($sformatf("blocked burst taken in cycle %0d from the anchor, not %0d", first_fill_accept_cycle - anchor_cycle,
+                     RELEASE_CYCLE + 1));
+    wait_load_done("blocked burst");
+    expect_idle_status(1'b1, "blocked burst after the release");
+    submit_job(current, column, random_rows(12, column.count[0], 0));
+    wait_jobs_done("job on the blocked burst");
+    clear_errors();
+
+    step("Release in the cycle before a blocked one-beat chunk: LOADED and RELEASED both read 1");
+    next = current.copy();
+    word = column.valid_base[0] / 128;
+    for (int index = 0; index < 128; index++)
+      next.validity[128 * word + index] = !current.validity[128 * word + index];
+    fill_queue.push_back('{address: FILL_VALIDITY_FIRST + word, data: next.fill_beat(FILL_VALIDITY_FIRST + word),
+                           last: 1'b1, gap: 0});
+    wait_cycles(20);
+    @(posedge ctl_clk);
+    first_fill_accept_cycle = -1;
+    note_release();
+    anchored_clear(CLEAR_RELEASE);
+    if (first_fill_accept_cycle != anchor_cycle + RELEASE_CYCLE + 1)
+      fail($sformatf("one-beat chunk taken in cycle %0d from the anchor, not %0d", first_fill_accept_cycle - anchor_cycle,
+                     RELEASE_CYCLE + 1));
+    expect_idle_status(1'b1, "one-beat chunk after the release");
+    submit_job(next, column, row_range(0, column.count[0]), 1'b1);
+    wait_jobs_done("job on the one-beat chunk");
+    clear_errors();
+    expect_idle_status(1'b0, "release end");
+    expect_counters("release end");
+  endtask
+
+  // STATUS read whose address handshake is on the ctl_clk edge after the present drive point. That
+  // edge starts clk cycle first (cycle 1 of the read), and rvalid rises in cycle last + 1.
+  task automatic timed_status_read(output bit [31:0] data, output longint first, output longint last);
+    int unsigned waited;
+    if (ctl_clk !== 1'b1 || !axil_arready)
+      fail("AXI4-Lite read channel not ready for a timed STATUS read");
+    axil_araddr = REGISTER_STATUS;
+    axil_arvalid = 1'b1;
+    axil_rready = 1'b1;
+    ctl_drive_point();
+    first = cycle;
+    axil_arvalid = 1'b0;
+    axil_araddr = axil_random.next();
+    waited = 0;
+    while (!axil_rvalid) begin
+      @(negedge clk);
+      if (++waited > 20)
+        fail("no response to a timed STATUS read");
+    end
+    last = cycle - 1;
+    data = axil_rdata;
+    ctl_drive_point();
+    axil_rready = 1'b0;
+  endtask
+
+  localparam int LOADING_LEAD = 10;
+
+  function automatic string from_fill_last(longint distance);
+    if (distance < 0)
+      return $sformatf("f-%0d", -distance);
+    if (distance > 0)
+      return $sformatf("f+%0d", distance);
+    return "f";
+  endfunction
+
+  // One burst on an Empty chunk, its last tail beats held back so that the fill_last beat is accepted
+  // in cycle f = handshake - offset, where cycle handshake starts on the ctl_clk edge of a STATUS
+  // read's address handshake. Up to f the chunk is Filling (Empty for a burst of one beat), and from
+  // f + 1 it is Loaded. The read must show the state of cycle handshake + 1, its cycle 2.
+  task automatic status_around_fill_last(chunk_image chunk, int unsigned burst, int unsigned tail, int offset,
+                                         output bit [31:0] status);
+    longint anchor;
+    longint fill_end;
+    longint first;
+    longint last;
+    longint sampled;
+    bit head;
+    bit loaded;
+    bit [31:0] expected;
+    string state;
+    string what;
+
+    what = $sformatf("burst of %0d, read handshake in cycle %s", burst, from_fill_last(offset));
+    head = (burst > tail);
+    for (int beat = 0; beat < burst - tail; beat++)
+      fill_queue.push_back('{address: FILL_VALIDITY_FIRST + beat, data: chunk.fill_beat(FILL_VALIDITY_FIRST + beat),
+                             last: 1'b0, gap: 0});
+    wait_load_done(what);
+    wait_cycles(4);
+    @(posedge ctl_clk);
+    for (int beat = burst - tail; beat < burst; beat++)
+      fill_queue.push_back('{address: FILL_VALIDITY_FIRST + beat, data: chunk.fill_beat(FILL_VALIDITY_FIRST + beat),
+                             last: beat == burst - 1, gap: 0});
+    fill_queue[0].gap = LOADING_LEAD - offset - int'(tail) + 1;
+    @(negedge clk);
+    anchor = cycle;
+    wait_cycles(LOADING_LEAD - 2);
+    timed_status_read(status, first, last);
+    wait_load_done(what);
+    fill_end = anchor + LOADING_LEAD - offset;
+    if (first != anchor + LOADING_LEAD || last_fill_accept_cycle != fill_end)
+      fail($sformatf("%s: read handshake in cycle %0d and fill_last in cycle %0d from the anchor, not %0d and %0d",
+                     what, first - anchor, last_fill_accept_cycle - anchor, LOADING_LEAD, fill_end - anchor));
+
+    // Chunk state of cycle 2
+    sampled = first + 1;
+    loaded = sampled > fill_end;
+    expected = {26'b0, expected_released, !loaded && head, loaded, 1'b0, expected_errors};
+    if (loaded)
+      state = "Loaded";
+    else if (head)
+      state = "Filling";
+    else
+      state = "Empty";
+    if (status[4:3] !== expected[4:3])
+      fail($sformatf("%s: STATUS %h reads LOADED %0d FILLING %0d, but in cycle %s (cycle 2 of the read) the chunk is %s",
+                     what, status, status[3], status[4], from_fill_last(sampled - fill_end), state));
+    if (status !== expected)
+      fail($sformatf("%s: STATUS %h, expected BUSY 0, RELEASED %0d and error bits %b", what, status,
+                     expected_released, expected_errors));
+
+    // rvalid from cycle 3
+    if (last != first + 1)
+      fail($sformatf("%s: axil_rvalid rose in cycle %0d of the read, not 3", what, last - first + 2));
+    release_chunk();
+  endtask
+
+  // LOADED and FILLING follow the chunk state through every fill_last beat, with the read handshake
+  // from two cycles before the beat to four after it, in both ctl_clk phases
+  task automatic test_loading_status();
+    chunk_image chunk = new();
+    int unsigned bursts [3] = '{4, 8, 1};
+    int unsigned tails [3] = '{1, 4, 1};
+    string shapes [3] = '{"fill_last alone after the other three beats",
+                          "the last four of eight beats back to back",
+                          "a one-beat burst on an Empty chunk"};
+    bit [31:0] status;
+    string seen;
+
+    column_builder::scramble(chunk, random);
+    expect_idle_status(1'b0, "before the loading reads");
+    for (int shape = 0; shape < 3; shape++) begin
+      step({"STATUS reads around fill_last: ", shapes[shape]});
+      seen = "";
+      for (int offset = -2; offset <= 4; offset++) begin
+        status_around_fill_last(chunk, bursts[shape], tails[shape], offset, status);
+        seen = {seen, $sformatf(" %s:%h", from_fill_last(offset), status[5:0])};
+      end
+      $display("STATUS by handshake cycle:%s", seen);
+    end
+    expect_idle_status(1'b0, "after the loading reads");
+  endtask
+
   // Random and held back-pressure on both output streams
   task automatic test_backpressure();
     chunk_image chunk = new();
@@ -2029,7 +2496,7 @@ module gather_engine_tb;
   task automatic after_core_reset_now(chunk_image chunk, column_config column, string what, bit load_queued = 1'b0);
     wait_core_open(what);
     if (!load_queued) begin
-      expect_status(0, 32'h1B, {what, ": status after core reset"});
+      expect_status(0, 32'h3B, {what, ": status after core reset"});
       expect_counters_now({what, ": counters after core reset"});
     end
     expect_configuration_now({what, ": registers after core reset"});
@@ -2052,6 +2519,7 @@ module gather_engine_tb;
     chunk_image chunk = new();
     column_config column;
     int unsigned waited;
+    int unsigned word;
     bit [31:0] data;
 
     column_builder::scramble(chunk, random);
@@ -2200,6 +2668,39 @@ module gather_engine_tb;
       after_core_reset(chunk, column, $sformatf("reset %0d cycles after a register write", delay));
     end
 
+    step("Core reset at its minimum length in each cycle around a release");
+    for (int offset = -3; offset <= 2; offset++) begin
+      load_chunk(chunk, column_plan(column));
+      submit_job(chunk, column, '{column.count[0], 0});
+      wait_jobs_done("errors before the release");
+      wait_cycles(16);
+      @(posedge ctl_clk);
+      fork
+        anchored_clear(CLEAR_ERRORS | CLEAR_RELEASE);
+        begin
+          wait_cycles(RELEASE_CYCLE + 1 + offset);
+          core_reset(4);
+        end
+      join
+      after_core_reset(chunk, column, $sformatf("core reset %0d cycles from a release", offset));
+    end
+
+    step("A one-beat chunk offered through a core reset is taken in its first cycle after it; a release then acts");
+    load_chunk(chunk, column_plan(column));
+    assert_core_reset();
+    word = column.valid_base[0] / 128;
+    fill_queue.push_back('{address: FILL_VALIDITY_FIRST + word, data: chunk.fill_beat(FILL_VALIDITY_FIRST + word),
+                           last: 1'b1, gap: 0});
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_load_done("one-beat chunk after the core reset");
+    expect_idle_status(1'b1, "one-beat chunk after the core reset");
+    write_register(REGISTER_CLEAR, CLEAR_RELEASE);
+    note_release();
+    expect_idle_status(1'b0, "release after the core reset");
+    clear_errors();
+    after_core_reset(chunk, column, "release after a core reset");
+
     step("Both phases of ctl_clk, reset at its minimum length");
     for (int phase = 0; phase < 2; phase++) begin
       queue_load(chunk, column_plan(column));
@@ -2237,6 +2738,7 @@ module gather_engine_tb;
     bit done;
     bit [31:0] count;
     int unsigned counted;
+    bit carried;
 
     column_builder::scramble(chunk, random);
     column = small_column(chunk, 2, 30, 0, 0);
@@ -2351,6 +2853,63 @@ module gather_engine_tb;
       after_control_reset($sformatf("reset %0d cycles into CLEAR", delay));
     end
 
+    // The reset is asserted in the middle of a cycle from the one that ends on the handshake to the one
+    // after the release. Up to the end of the commit cycle it drops the whole write, and from the
+    // release cycle on the write is carried out.
+    step("Reset at its minimum length in each cycle of a CLEAR of all three bits: they act together or not at all");
+    for (int reset_cycle = 3; reset_cycle <= RELEASE_CYCLE + 1; reset_cycle++) begin
+      program_column(column);
+      load_chunk(chunk, column_plan(column));
+      submit_job(chunk, column, '{column.count[0]});
+      wait_jobs_done("error before the CLEAR");
+      expect_idle_status(1'b1, "before the CLEAR of all three bits");
+      counted = value_beats_seen;
+      @(posedge ctl_clk);
+      fork
+        anchored_clear(CLEAR_ERRORS | CLEAR_COUNTERS | CLEAR_RELEASE);
+        begin
+          wait_cycles(reset_cycle + 1);
+          control_reset(4);
+        end
+      join
+      read_register(REGISTER_STATUS, data);
+      read_register(REGISTER_VAL_BEAT_COUNT, count);
+      if (data[5:0] == (STATUS_LOADED | 32'h2) && count == counted) begin
+        $display("reset in cycle %0d of the CLEAR: not carried out", reset_cycle);
+        carried = 1'b0;
+        release_chunk();
+      end else if (data[5:0] == 0 && count == 0) begin
+        $display("reset in cycle %0d of the CLEAR: carried out", reset_cycle);
+        carried = 1'b1;
+        chunk_last_jobs++;
+        expected_errors = '0;
+        offset_beats_seen = 0;
+        value_beats_seen = 0;
+        jobs_seen = 0;
+      end else begin
+        fail($sformatf("reset in cycle %0d of a CLEAR of all three bits: STATUS %h, VAL_BEAT_COUNT %0d of %0d",
+                       reset_cycle, data, count, counted));
+      end
+      if (carried && reset_cycle <= COMMIT_END_CYCLE)
+        fail($sformatf("reset in cycle %0d of a CLEAR of all three bits: carried out before the end of its commit cycle",
+                       reset_cycle));
+      if (!carried && reset_cycle > COMMIT_END_CYCLE)
+        fail($sformatf("reset in cycle %0d of a CLEAR of all three bits: dropped after its commit cycle",
+                       reset_cycle));
+      after_control_reset($sformatf("reset in cycle %0d of a CLEAR", reset_cycle));
+    end
+
+    step("A release as the first access after a control reset");
+    program_column(column);
+    load_chunk(chunk, column_plan(column));
+    wait_cycles(16);
+    control_reset(4);
+    write_register(REGISTER_CLEAR, CLEAR_RELEASE);
+    note_release();
+    expect_idle_status(1'b0, "release as the first access after a control reset");
+    clear_errors();
+    after_control_reset("release as the first access");
+
     step("Reset in each cycle of a configuration write reaching clk");
     for (int delay = 0; delay < 4; delay++) begin
       axil_start(AXIL_WRITE, REGISTER_LEVELS, 32'h2);
@@ -2440,7 +2999,7 @@ module gather_engine_tb;
       val_ready_mode = READY_ALWAYS;
       wait_core_open("both resets");
       after_control_reset($sformatf("both resets, round %0d", round));
-      expect_status(0, 32'h1B, "status after both resets");
+      expect_status(0, 32'h3B, "status after both resets");
       expect_counters("counters after both resets");
       program_column(column);
       verify_round(chunk, column, 2, $sformatf("both resets, round %0d", round));
@@ -2455,7 +3014,7 @@ module gather_engine_tb;
       axil_finish(done, data);
       wait_core_open("both resets after CLEAR");
       after_control_reset("both resets after CLEAR");
-      expect_status(0, 32'h1B, "status after both resets");
+      expect_status(0, 32'h3B, "status after both resets");
     end
     write_register(REGISTER_CLEAR, 32'h3);
     both_resets();
@@ -2463,6 +3022,185 @@ module gather_engine_tb;
     after_control_reset("both resets with CLEAR done");
     program_column(column);
     verify_round(chunk, column, 3, "after both resets");
+  endtask
+
+  // Column of four offset levels that is well formed at every L. A row has 12 to 20 elements at
+  // level 1, each of which has one to three below it and then one or two, so a row has about 16, 32,
+  // 48 and 72 elements at levels 1 to 4. A job of about 2,000 leaves keeps its last pass busy for
+  // hundreds of cycles, and with L = 1 every leaf range is long.
+  function automatic column_config handover_column(chunk_image chunk);
+    column_config column = new();
+    column_shape shape = new(4);
+    shape.minimum = '{12, 1, 1, 1};
+    shape.maximum = '{20, 3, 2, 2};
+    shape.add_random_rows(random, 12, VALUE_ENTRIES, 1400);
+    column_builder::place(column, shape, 0, 0, 0);
+    column_builder::write(chunk, column, shape, random, 80);
+    return column;
+  endfunction
+
+  function automatic column_config with_levels(column_config column, int unsigned levels);
+    column_config result;
+    result = column.copy();
+    result.levels = levels;
+    return result;
+  endfunction
+
+  // Until the first output beat of the job that was submitted last
+  task automatic wait_first_output(string what);
+    int unsigned beats;
+    int unsigned waited;
+    beats = offset_beats_seen + value_beats_seen;
+    waited = 0;
+    while (offset_beats_seen + value_beats_seen == beats) begin
+      @(negedge clk);
+      if (++waited > 2000)
+        fail({what, ": no output beat"});
+    end
+  endtask
+
+  // Job B has to wait in the input FIFO when job A's last pass ends, so B's first beat must be taken
+  // before A's last offset beat, which comes some cycles after that end, or the case was not reached.
+  // The next job's beats are the last ones in the queue.
+  task automatic expect_waiting_job(int unsigned running, int unsigned next_beats, string what);
+    bit taken;
+    taken = 1'b0;
+    while (expected_offset_jobs.size() != 0 && expected_offset_jobs[0] == running) begin
+      if (selection_queue.size() < next_beats)
+        taken = 1'b1;
+      @(negedge clk);
+    end
+    if (!taken)
+      fail({what, ": the next job's selection was still waiting at the running job's last offset beat"});
+  endtask
+
+  // A job end that lost its range FIFO reservation only shows once that FIFO is full, and the FIFO's
+  // credit keeps one entry spare, so only a second lost reservation can overflow it. A job with L = 1
+  // on long lists fills the FIFO, because its level 0 read-back hands over a leaf range every cycle.
+  task automatic fill_range_fifo(chunk_image chunk, column_config long_lists, bit whole, string what);
+    if (whole)
+      program_column(long_lists);
+    else
+      write_register(REGISTER_LEVELS, long_lists.levels - 1);
+    submit_job(chunk, long_lists, random_rows(40, long_lists.count[0], 0));
+    wait_jobs_done({what, ", then a job on long lists"});
+    expect_idle_status(1'b1, {what, ", then a job on long lists"});
+  endtask
+
+  // Job A runs, its successor's configuration is written after A's first output beat, and job B goes
+  // out as soon as the write is answered, so it waits in the input FIFO and starts in the cycle after
+  // A's last pass launches its end record. Each job must give the outputs of its own configuration.
+  task automatic handover(chunk_image chunk, column_config first, column_config second, int unsigned rows, bit whole,
+                          string what);
+    int unsigned running;
+    int unsigned queued;
+    running = jobs_submitted;
+    submit_job(chunk, first, random_rows(rows, first.count[0], 0));
+    wait_first_output(what);
+    if (whole)
+      program_column(second);
+    else
+      write_register(REGISTER_LEVELS, second.levels - 1);
+    queued = selection_queue.size();
+    submit_job(chunk, second, random_rows(20, second.count[0], 0));
+    expect_waiting_job(running, selection_queue.size() - queued, what);
+    wait_jobs_done(what);
+    expect_idle_status(1'b1, what);
+  endtask
+
+  // Rows of job A, about 2,000 leaves. A job with L = 1 sends its first offset beat only when its
+  // batch's one pass is over, so it is given two batches.
+  function automatic int unsigned handover_rows(int unsigned levels);
+    case (levels)
+      1: return 260;
+      2: return 60;
+      3: return 40;
+      default: return 30;
+    endcase
+  endfunction
+
+  // A job that starts while the previous one still runs, after LEVELS alone or the whole
+  // configuration was rewritten. Each case runs twice before the job on long lists.
+  task automatic test_level_handover();
+    chunk_image chunk = new();
+    column_config column;
+    column_config other = new();
+    column_shape shape = new(2);
+
+    column_builder::scramble(chunk, random);
+    column = handover_column(chunk);
+    shape.minimum = '{1, 1, 1, 1};
+    shape.maximum = '{5, 5, 5, 5};
+    shape.add_random_rows(random, 40, 600, 400);
+    column_builder::place(other, shape, column_builder::offset_end(column), column_builder::validity_end(column),
+                          column_builder::round_up(column.value_base + column.leaf_count, 16));
+    column_builder::write(chunk, other, shape, random, 60);
+    $display("handover columns: %s | %s", column.describe(), other.describe());
+    program_column(column);
+    load_chunk(chunk, whole_plan());
+
+    for (int first = 1; first <= MAX_LEVELS; first++) begin
+      for (int second = 1; second <= MAX_LEVELS; second++) begin
+        if (second == first)
+          continue;
+        step($sformatf("L = %0d, then LEVELS written for L = %0d", first, second));
+        for (int round = 0; round < 2; round++) begin
+          write_register(REGISTER_LEVELS, first - 1);
+          handover(chunk, with_levels(column, first), with_levels(column, second), handover_rows(first), 1'b0,
+                   $sformatf("L = %0d, then %0d", first, second));
+        end
+        fill_range_fifo(chunk, with_levels(column, 1), 1'b0, $sformatf("L = %0d, then %0d", first, second));
+      end
+    end
+
+    step("L = 3 and 4, then the whole configuration written for another column");
+    for (int first = 3; first <= MAX_LEVELS; first++) begin
+      for (int round = 0; round < 2; round++) begin
+        program_column(with_levels(column, first));
+        handover(chunk, with_levels(column, first), other, handover_rows(first), 1'b1,
+                 $sformatf("L = %0d, then another column", first));
+      end
+      fill_range_fifo(chunk, with_levels(column, 1), 1'b1, $sformatf("L = %0d, then another column", first));
+    end
+    expect_counters("handover");
+    release_chunk();
+    expect_idle_status(1'b0, "handover end");
+  endtask
+
+  // A control reset while a job runs, then a job on the reset values (L = 1, every base and count 0).
+  // Each case runs twice before the job on long lists.
+  task automatic test_reset_handover();
+    chunk_image chunk = new();
+    column_config column;
+    column_config reset_values = new();
+    int unsigned running;
+
+    column_builder::scramble(chunk, random);
+    column = with_levels(handover_column(chunk), 3);
+    $display("control reset handover column: %s", column.describe());
+    load_chunk(chunk, whole_plan());
+    for (int phase = 0; phase < 2; phase++) begin
+      step($sformatf("Control reset in ctl_clk phase %0d while a job with L = 3 runs, then ENABLE and a job of three rows",
+                     phase));
+      for (int round = 0; round < 2; round++) begin
+        program_column(column);
+        running = jobs_submitted;
+        submit_job(chunk, column, random_rows(handover_rows(3), column.count[0], 0));
+        wait_first_output("job across the control reset");
+        align_to_ctl(phase[0]);
+        control_reset(4);
+        write_register(REGISTER_CONTROL, 1);
+        submit_job(chunk, reset_values, row_range(0, 3));
+        expect_waiting_job(running, 1, "job across the control reset");
+        wait_jobs_done("jobs across the control reset");
+        expect_idle_status(1'b1, "after the control reset handover");
+        clear_errors();
+      end
+      fill_range_fifo(chunk, with_levels(column, 1), 1'b1, "job across the control reset");
+    end
+    expect_counters("control reset handover");
+    release_chunk();
+    expect_idle_status(1'b0, "control reset handover end");
   endtask
 
   // Random columns, malformed offsets, selections, lanes, gaps and back-pressure
@@ -2564,10 +3302,19 @@ module gather_engine_tb;
           test_ownership();
         if (part("reload"))
           test_reload();
+        if (part("release"))
+          test_release();
+        if (part("loading"))
+          test_loading_status();
       end
       "format": test_format();
       "malformed": test_malformed();
-      "status": test_status();
+      "status": begin
+        if (part("registers"))
+          test_status();
+        if (part("handover"))
+          test_level_handover();
+      end
       "backpressure": test_backpressure();
       "resets": begin
         if (part("core"))
@@ -2576,6 +3323,8 @@ module gather_engine_tb;
           test_control_reset();
         if (part("both"))
           test_both_resets();
+        if (part("handover"))
+          test_reset_handover();
       end
       "random": test_random();
       default: fail({"unknown test ", test_name});

@@ -126,22 +126,26 @@ proc branch {master_name source_net from to spacing name} {
     return [list $net $count]
 }
 
-# Root of the core tree
-# The tree builder puts its root buffer amid the registers, 160 um from the clk port, and the port's
-# driver then sees the whole wire (180 ps of slew at the root). A strong buffer at the port takes that
-# wire over.
+# Roots of the core tree
+# The tree builder puts its root buffers amid the registers, 160 um from the clk port, one for the
+# registers and one for the clock gates, and the port's driver then sees the whole wire (180 ps of slew
+# at the root). A strong buffer at the port takes that wire over.
 set clock_port [$block findBTerm clk]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_point [list [expr {[flow_um [$port_box xMax]] + 1.0}] [flow_um [$port_box yMin]]]
 set port_net [$clock_port getNet]
-set root_input [lsearch -all -inline -not [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-if {[llength $root_input] != 1} {
-    error "the clk port drives [llength $root_input] pins, not the tree builder's root buffer alone"
+set root_inputs [lsearch -all -inline -not [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+foreach root_input $root_inputs {
+    if {![string match clkbuf* [[$root_input getInst] getName]]} {
+        error "the clk port drives [[$root_input getInst] getName], not a root buffer of the tree builder"
+    }
 }
-set root_input [lindex $root_input 0]
 delay_net BUFx16f_ASAP7_75t_L $port_net clk_port_buffer $port_point
-utl::info FLW 942 [format "Buffer at the clk port: the root buffer sees the clock at %.1f ps (slow)" \
-    [clock_arrival [flow_pin [[$root_input getInst] getName] [[$root_input getMTerm] getName]] slow]]
+foreach root_input $root_inputs {
+    utl::info FLW 942 [format "Buffer at the clk port: root buffer %s sees the clock at %.1f ps (slow)" \
+        [[$root_input getInst] getName] \
+        [clock_arrival [flow_pin [[$root_input getInst] getName] [[$root_input getMTerm] getName]] slow]]
+}
 
 # ctl_clk against clk
 # ctl_clk drives only the control registers, so its tree is shallower than the core tree. Buffers at

@@ -14,6 +14,11 @@ band, the bus channel over them, the level queues and reorder buffer macros agai
 the west arm, and the notch for the decompressor in the northeast corner. The routed slice is in
 `runs/gather_slice_final.png`.
 
+**Release 1.3, in progress.** The RTL is revision 2 with two faults mended (the leaf flag of a job's
+last record, and `LOADED`), clock gates on the top's wide enable-loaded banks, and shift-mode
+constraints that time `scan_en`. Its new layout of both levels has not been signed off yet; until it
+is, the signed-off releases are 1.2 and 1.1 below, built from their own commits.
+
 **Status.** Release 1.1 is signed off. `make signoff` from a clean checkout of commit `c4dd7b2`
 with an empty build folder, at 8 threads, ran through in one go (15:58 to 18:55 UTC) and gave
 SIGNOFF PASS at both levels; `signoff run --release` then gave SIGNOFF PASS at both levels with
