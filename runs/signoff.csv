@@ -47,11 +47,11 @@ gather_slice,cell_area_um2,1277.97
 gather_slice,core_area_um2,6270.57
 gather_slice,die_area_um2,6620.75
 gather_slice,excepted_endpoints,0
-gather_slice,exceptions,2
+gather_slice,exceptions,1
 gather_slice,hold_slack_ns,0.007624
 gather_slice,period_ns,1.111
 gather_slice,power_mw,23.5229
 gather_slice,setup_slack_ns,0.020839
 gather_slice,synth_cells,5594
-gather_slice,timed_endpoints,9336
+gather_slice,timed_endpoints,11538
 gather_slice,wire_length_um,71591.8
