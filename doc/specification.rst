@@ -469,7 +469,9 @@ left a third of every request queue unusable (see `Reorder rows`_). No logic was
 
 The last two columns are the flow's synthesis (``make synth-gather_engine``) of the RTL with an input
 FIFO of two beats and an output beat FIFO of eight, with ``C`` = 8 as the RTL stood before the
-combiner went back to 16 rows, and with ``C`` = 16 at commit ``4f973d1``.
+combiner went back to 16 rows, and with ``C`` = 16 at commit ``4f973d1``. The clock gates of release 1.3
+take the hold multiplexers off the gated banks, and the same synthesis then gives the top 41,246
+cells, 13,881 of them in the combiner.
 
 Floorplan
 ---------
