@@ -327,7 +327,8 @@ Release 1.3: two RTL faults, scan enable timing and the top's clock gates
 Release 1.3 builds revision 2 from its RTL in a new layout of both levels, so rows Y1, Y2 and Y4 to Y6
 above are now covered by the same bench runs at RTL and on the netlists of ``gather_engine``. Rows Y3
 and Y7 concern release 1.2's ECO alone. Z1 and Z2 came from runs of the bench and Z3 and Z4 from a
-reading of the constraints and the RTL. Z5 and Z6 came from a reading of the clock gating plan.
+reading of the constraints and the RTL. Z5 and Z6 came from a reading of the clock gating plan, and Z7
+and Z8 from the top's sign-off run, which they keep from passing.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +392,23 @@ reading of the constraints and the RTL. Z5 and Z6 came from a reading of the clo
      - low
      - Not gated. The specification lists the enable-loaded flip-flops that keep a load enable.
      - sign-off timing of ``gather_engine``
+   * - Z7
+     - The combiner's ``slot_data`` and ``slot_vbit`` are unpacked arrays written by 64 processes, each
+       on its own gated clock. Sign-off's reading of the RTL infers a memory with 64 write clocks from
+       them and cannot map it, so the RTL is not compared with the netlist, and the mutant prover
+       tries no survivor for equivalence.
+     - high
+     - None in release 1.3. Each lane's storage in its own generate block, as the FIFO entries are,
+       with a new layout of the top.
+     - ``rtl`` and ``mutants`` of ``gather_engine`` (on the pending list)
+   * - Z8
+     - Each of the beat FIFO's eight entries has a gated net of 141 flip-flops spread along the bank.
+       The tree builder's leaves carry up to 16 of them on one buffer, and 129 clock pins reach 98.5 ps
+       of slew at TT against 60 ps.
+     - medium
+     - None in release 1.3. A smaller sink cluster for the gated nets in the tree stage, or split
+       leaves in the top's ECO.
+     - ``clocks`` of ``gather_engine`` (on the pending list)
 
 Known weaknesses
 ----------------

@@ -247,3 +247,23 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - 0 router, 0 DRC
      - 7,209.1
      - release_1_2
+   * - slice release 1.3
+     - gather_slice
+     - development build and clean ``make signoff`` of ``f4969a3`` (``1264962``), byte for byte equal; shift mode times ``scan_en``; SIGNOFF PASS
+     - +20.8 (sign-off, SS)
+     - 0
+     - +7.6 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 1,278.0
+     - release_1_3
+   * - top release 1.3
+     - gather_engine
+     - development build of ``f4969a3``: new layout with 119 clock gates; SIGNOFF FAIL (clock slew at TT, RTL comparison, mutants)
+     - +14.9 (sign-off, SS)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 6,986.4
+     - release_1_3

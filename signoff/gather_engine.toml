@@ -47,6 +47,13 @@ from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets from outside pins, each released through its own two-stage synchronizer"
 
+# The shift mode leaves scan_en free, so the resets reach their synchronizers there too.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "the same asynchronous resets in shift mode, each released through its own two-stage synchronizer"
+
 [[allow]]
 what = "constant_output"
 names = ["axil_bresp", "axil_rresp"]

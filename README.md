@@ -8,35 +8,69 @@ gather-slice partition placed four times plus a top level with five more SRAMs.
 
 ![gather_engine after routing](runs/gather_engine_final.png)
 
-The picture is the routed top of the release 1.1 build, drawn from its GDS with the slices' own layout
+The picture is the routed top of release 1.3's development build, drawn from its GDS with the slices' own layout
 merged in and the M8 and M9 supply mesh left out (`make pictures`): the four slices in the southern
 band, the bus channel over them, the level queues and reorder buffer macros against the north edge of
 the west arm, and the notch for the decompressor in the northeast corner. The routed slice is in
 `runs/gather_slice_final.png`.
 
-**Release 1.3, in progress.** The RTL is revision 2 with two faults mended (the leaf flag of a job's
-last record, and `LOADED`), clock gates on the top's wide enable-loaded banks, and shift-mode
-constraints that time `scan_en`. Its new layout of both levels has not been signed off yet; until it
-is, the signed-off releases are 1.2 and 1.1 below, built from their own commits.
+**Status.** Release 1.3 is **not signed off**. Its RTL, bench, constraints and flow are in commit `f4969a3`
+(records and pending rows follow in later commits). The slice signs off (SIGNOFF PASS in a clean `make
+signoff`). The top's new layout passes timing in both modes at every corner, the bench at RTL and
+gate level, equivalence with its synthesized netlist, DRC, LVS and IR drop, but its sign-off run fails
+on clock slew at 129 beat-FIFO clock pins, on the comparison of the RTL with the netlist and on the
+mutant score, each listed in `signoff/pending` with its cause (`runs/release_1_3.rst`). The signed-off
+releases are 1.2 and 1.1, built from their own commits as the sections below give.
 
-**Status.** Release 1.1 is signed off. `make signoff` from a clean checkout of commit `c4dd7b2`
-with an empty build folder, at 8 threads, ran through in one go (15:58 to 18:55 UTC) and gave
-SIGNOFF PASS at both levels; `signoff run --release` then gave SIGNOFF PASS at both levels with
-nothing open, and `make handoff` built both levels' views. Later commits add the run records, the
-documents and two make targets that draw pictures and count hold cells; they change no flow input.
-Release 1.1 adds spare cells at both levels, so that a fix after tape-out changes metal only, and
-takes out hold cells that the fixed causes no longer need. Its targets and figures are below;
-`runs/release_1_1.rst` records the build.
+Release 1.3 is revision 2 of the engine (`ID` `0x54474532`, the interface as it stands) in a new layout
+of both levels, built from the RTL itself. Against release 1.2 it mends two faults that releases 1.1
+and 1.2 share, adds clock gates to the top, and times `scan_en` in the shift mode:
 
-**Release 1.2** (revision 2 of the top, a metal-only ECO on release 1.1's spares) is signed off.
-`make signoff` from a clean checkout of commit `b879d7e` with an empty build folder, at 8 threads, ran
-through in one go (22:50 to 02:03 UTC) and gave SIGNOFF PASS for `gather_slice`, `gather_engine` and
-`gather_engine_eco1`, the last with `[frozen]` passing and no cell added, removed, resized or moved;
-`signoff run --release` gave SIGNOFF PASS for `gather_engine_eco1` with nothing open.
-`make handoff` then wrote release 1.1's views and revision 2's with the ECO's change list (02:05 to
-02:09). `runs/release_1_2.rst` records the build and `runs/eco1.rst` the ECO.
+- A job that started while the previous job still ran took over `LEVELS` for that job's last record,
+  which lost or added a job end in the values stream and could stop the engine. The sequencer now
+  decides a record's leaf flag in its launch cycle and carries it down the record pipeline.
+- `STATUS` read neither `LOADED` nor `FILLING` in the two cycles after a `fill_last` beat. `LOADED`
+  now reads the chunk state; job starts still wait for the later job-start gate.
+- The top's wide enable-loaded banks sit behind 119 clock gates (`clock_gate`, test enable on
+  `scan_en`): 5,846 of its 10,007 RTL flip-flops (specification, Clocks, resets and modes).
+  Synthesis of the top fell from 51,690 to 41,246 cells, because the gated banks lose their hold
+  multiplexers. About 1,090 enable-loaded flip-flops keep a load enable, among them the output ports'
+  skid and output registers, whose enable comes from the `tready` inputs.
+- The shift constraints of both levels leave `scan_en` free, so its switch into every SE pin and
+  clock gate is timed at 10 ns at every corner, the slices' pins included through their models.
+- The bench gained three parts that fail on the RTL before the mend and pass on it: `+test=chunks`
+  part `loading`, `+test=status` part `handover` and `+test=resets` part `handover`.
+
+Release 1.2's metal-only ECO (`eco/`, `flow/gather_engine_eco1`, `mk/eco1.mk`,
+`signoff/gather_engine_eco1.toml`, `designs/gather_engine_eco1.json`, and the scripts that only it
+uses: `scripts/def_splice`, `scripts/net_layers`, `scripts/eco_paths`, `scripts/eco_picture`,
+`flow/lib/eco_scratch_route.tcl`, `flow/lib/eco_load_routes.tcl`) applies to release 1.1's RTL and
+layout. It stays in the tree outside the build and CI and runs at commit `b879d7e`. The locked
+`signoff/gather_engine_eco2.limits.toml`, for a second metal-only ECO on release 1.2's top, is kept as
+the lock asks and is not used, since the clock gates need new cells.
 
 ## Targets and results
+
+### Release 1.3 (not signed off)
+
+From the development build of `f4969a3` (`runs/release_1_3.rst`): the slice's sign-off also ran in
+the clean build and gave the same figures; the top's run is `signoff run --record` on its ECO database.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 900 MHz (1.111 ns) | slice +20.8 ps at SS; top +14.9 ps at SS (+185.4 TT, +254.9 FF) | sign-off |
+| Hold | slack >= 0 at every corner | slice +27.0 ps SS, +7.6 ps FF; top +20.8 ps SS, +2.8 ps FF | sign-off |
+| Shift mode, `scan_en` switch | setup and hold at 100 MHz | slice +6.330 ns setup at SS; top +2.465 ns at SS (`scan_en` to `u_slice_3/scan_en`); hold as in the functional mode | sign-off |
+| Clock gating | throughout | top: 119 gates, 5,846 of 10,007 RTL flip-flops; about 1,090 enable-loaded flip-flops keep a load enable (specification, Clocks, resets and modes) | RTL |
+| Clock slew | at most 60 ps at TT | slice met; top 98.5 ps on 129 beat-FIFO clock pins (**fails**) | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 (**open**), 19 of 20 | mutants |
+| Bench | every run passes | 12 of 12 on the RTL; 24 of 24 gate-level runs of the top | bench, gatesim |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | coverage |
+| Static IR drop | top 2.0%, slice 1.0% | top 1.47% VDD, 1.61% VSS; slice 0.38% / 0.34% | sign-off |
+| Power | (no limit) | top 143.6 mW with the four slices at TT on the workload (release 1.2: 151.8 mW) | sign-off |
+| Size | corrected plan about 74,400 synthesized | top 41,237 synthesized, 48,106 standard cells placed; slice 5,594 and 7,020 | sign-off, Vt report |
+
+### Release 1.1 and 1.2 (signed off)
 
 The figures come from the release 1.1 build (`runs/release_1_1.rst`): `make signoff` in a clean
 checkout of commit `c4dd7b2`, whose sign-off runs are `signoff run signoff/gather_slice.toml` on the
@@ -79,6 +113,26 @@ final netlist without taps, fill and decap, the spares included.
 The engine has 17 SRAM macros: three in each slice and five in the top.
 
 ## What is closed and what is open
+
+Release 1.3 (`runs/release_1_3.rst`):
+
+- Closed: the two faults, each with a bench part that fails on the RTL before the mend and passes
+  after it (`+test=chunks` part `loading`; `+test=status` and `+test=resets` parts `handover`); the
+  shift constraints time `scan_en` at both levels; the top's clock gates; `gather_slice` SIGNOFF PASS
+  (29 passed in the clean `make signoff` of `f4969a3`/`1264962`, with its record check); the top's
+  scan shift simulation (9 chains, 17,966 scan flops), spare check and Vt report on the new layout;
+  CI on `066e138` (exit 0, 16 minutes).
+- Open at the top: clock slew at TT on the beat FIFO's gated leaves (98.5 ps against 60 ps); sign-off's
+  comparison of the RTL with the netlist, which stops on a memory that its reading infers from the
+  combiner's per-lane gated storage; the mutant score (25 of 30 against 85%), whose survivors the
+  prover does not try because of the same memory. The next step for the first is a smaller sink
+  cluster on the gated nets in the tree stage; for the other two, the combiner's lane storage in its
+  own generate blocks, as the FIFO entries are. Both need a new layout of the top.
+- Not run: a clean `make signoff` that ran through (the clean build was stopped in the top's detailed
+  route), `--release`, `make handoff`; the integration notes' figures are release 1.1's.
+- About 1,090 enable-loaded flip-flops of the top keep a load enable, among them the output ports'
+  skid and output registers (review row Z6). The top's setup margin at SS (+14.9 ps) stays short of
+  the +20 ps aimed at, and its fast-corner hold margin is +2.8 ps.
 
 Closed (release 1.1 build, `runs/release_1_1.rst`):
 
@@ -156,6 +210,8 @@ Open:
 
 ## Release 1.2
 
+The make targets named in this section are those of commit `b879d7e`, at which release 1.2 is built.
+
 Release 1.2 is built from commit `b879d7e`. It is revision 2 of the top, made as metal-only ECO 1 on release 1.1's routed top: the slice,
 the ports, the pins, the constraints and every cell and its place stay as release 1.1 has them. It adds
 `CLEAR` bit 2 `RELEASE_CHUNK`, which returns a Loaded chunk to Empty when no job is under way, the
@@ -186,11 +242,9 @@ copy and `make eco1-synth` synthesizes with the top's own settings.
 `runs/eco1.rst` records the ECO: the patch, each spare used, the nets and layers, the frozen check, the
 changed paths' slack before and after, and what failed or went unchecked.
 
-Release 1.1 is rebuilt from this commit too, since its RTL, bench, constraints and flow scripts are
-unchanged against `c4dd7b2`: `make signoff` builds and signs off both of its levels before it runs
-ECO 1, and `make handoff` writes its views into `build/handoff/gather_slice` and
-`build/handoff/gather_engine` beside revision 2's in `build/handoff/eco1`. Its own commit `c4dd7b2`
-rebuilds it as well. Release 1.0 is rebuilt from its commit, as the section below gives. Review rows Y1 to Y7 in
+Release 1.2 is rebuilt from its commit `b879d7e`: `make signoff` there builds and signs off release
+1.1's levels, runs ECO 1 and signs off `gather_engine_eco1`, and `make handoff` writes both views.
+Release 1.1 is rebuilt from `c4dd7b2` (or from `b879d7e`). Release 1.0 is rebuilt from its commit, as the section below gives. Review rows Y1 to Y7 in
 `doc/design_review.rst` give the plan's findings and the two that moved the release to the cycle after
 the `CLEAR` decode.
 
@@ -239,14 +293,14 @@ at 44,000, and its sign-off runs are judged against those.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file (revision 1) |
-| `eco/` | revision 2's RTL and bench patches (ECO 1) |
+| `rtl/` | SystemVerilog RTL, one module per file (revision 2) |
+| `eco/` | release 1.2's RTL and bench patches (ECO 1), for commit `b879d7e` only |
 | `macros/` | the project's simulation model of `fakeregfile_64x64` |
 | `tb/` | reference model, its self-test and the top-level bench |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow settings and Tcl hooks by level, ECO 1's script (`flow/gather_engine_eco1`), and shared procedures in `flow/lib` |
+| `flow/` | flow settings and Tcl hooks by level, shared procedures in `flow/lib`, and release 1.2's ECO script (`flow/gather_engine_eco1`, for commit `b879d7e` only) |
 | `scripts/` | cell list, Vt report and excerpts, floorplan check, spare check, hold census, DEF splice, net layers, changed paths, scan-shift simulation and its cell models, four-state reset check, request latency, queue fill, flat timing, bump feed points, file dates, layout picture, path summary, hand-off manifest, side-by-side runner |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels and of revision 2 |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels, the locked limits, the pending list, and release 1.2's ECO configuration (for commit `b879d7e` only) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 
@@ -263,13 +317,11 @@ bash .ci/run
 ```
 
 runs `make ci`: the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage`
-on the top, again on revision 2's patched copy (`gather_engine_eco1`), and `--only lock,design` on the
-slice, the four-state reset check, the request latency
+on the top and `--only lock,design` on the slice, the four-state reset check, the request latency
 check, the queue fill check, the scan shift simulation's own cases, the slice flow through global placement with its flow checks, and `signoff run --early` on
 both levels. `make signoff` rebuilds both levels to GDS (the slice first, each with its scripted ECO stage) and runs
 the sign-off command and the project's own scripts (scan shift, Vt report, flat timing, four-state
-reset check, request latency, queue fill, spare checks), with independent steps side by side, then ECO 1
-on the top and the same for `gather_engine_eco1`. It took
+reset check, request latency, queue fill, spare checks), with independent steps side by side. It took
 2 hours 56 minutes at 8 threads for release 1.1 and is not part of CI. `make handoff` then writes the
 hand-off views into `build/handoff`; `make pictures`, `make vt-excerpts`, `make spare-excerpts` and
 `make hold-census-LEVEL` write the pictures, excerpts and counts that `runs/` keeps. The Makefile first gives every tracked file the date recorded with its content
