@@ -10,7 +10,8 @@ ports, and *Gather engine specification* the design behind it.
 The figures come from the release 1.1 build's routed top and slice, each after its ECO (see the run
 record of release 1.1). Clock and timing figures are from flat timing on those two layouts (``make flat-timing``, both
 netlists and each slice copy's SPEF in one sta session a corner), and power and IR drop from the
-sign-off runs of the same two layouts.
+sign-off runs of the same two layouts. Release 1.3's new top, with clock gates, is not signed off and
+its views were not handed off, so none of its figures is used here (see its run record).
 
 Neighbours
 ----------

@@ -59,12 +59,16 @@ Verdicts
     SIGNOFF PASS gather_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults           (make signoff, clean build)
     SIGNOFF FAIL gather_engine (not signed off): 25 passed; failed: rtl, crossings, clocks; open: mutants;
         not applicable: frozen, antenna, rebuilt, faults, record                                           (--record, development build)
+    SIGNOFF OPEN gather_engine (not signed off): 27 passed; open: mutants, rtl, clocks;
+        not applicable: frozen, antenna, rebuilt, faults                                                    (plain run, 17:21 to 17:47)
 
-Release 1.3 is not signed off. The top fails three checks:
+Release 1.3 is not signed off. The ``--record`` run failed three checks and left one open. The plain
+run after it, with the shift-mode crossing entry and the pending rows committed, passed 27 checks, its
+``record`` check among them, and left the three rows of the pending list open:
 
 - ``crossings``: with ``scan_en`` free, the shift mode reaches the two reset synchronizers, and the
   ``[[crossing]]`` entry of the resets named the functional mode only. The configuration now has the
-  same entry for the shift mode with its reason, and ``signoff run --only crossings`` passes (6 of 6).
+  same entry for the shift mode with its reason, and the plain run passes it (6 of 6).
 - ``clocks``: 129 clock pins of the output packer's beat FIFO have up to 98.5 ps of slew at TT against
   60 ps. Each of the FIFO's eight entries has its own gated net of 141 flip-flops, and the tree builder
   gave its leaves up to 16 flip-flops spread along the bank on one BUFx12f
@@ -129,6 +133,11 @@ of register and output setup.
    * - Clock slew at TT
      - within 60 ps
      - 98.5 ps on 129 pins (fails)
+
+Flat timing across both levels (``make flat-timing`` on the development build's sign-off runs) passes:
+slow setup +4.4 ps and hold +20.8 ps, fast setup +258.5 ps and hold +2.8 ps (release 1.2: +5.0 / +22.9
+and +290.2 / +7.6). The top's registers' mean clock arrival is 314.0 ps at the slow corner, and the
+slices' means lie 3.5, 6.8, 12.4 and 41.3 ps after it.
 
 The slice's figures equal release 1.1's except ``timed_endpoints`` (9,336 to 11,538) and
 ``exceptions`` (2 to 1). Its worst shift setup is +6.330 ns at SS (``scan_en`` to
@@ -229,9 +238,10 @@ What failed or went unchecked
   the top's detailed route. The top's figures come from the development build alone.
 - The top is not signed off: ``clocks`` (beat FIFO leaves), ``rtl`` (the combiner's storage read as a
   memory) and ``mutants`` (25 of 30, survivors not tried for equivalence) stand open, as above. The
-  ``crossings`` entry for the shift mode was judged by ``--only crossings`` alone.
-- Flat timing across both levels: see below; ``--release`` was not run at either level, and ``make
-  handoff`` was not run, so the integration notes' figures are still release 1.1's.
+  ``crossings`` entry for the shift mode was added after the ``--record`` run and judged by the plain
+  run.
+- ``--release`` was not run at either level, and ``make handoff`` was not run, so the integration
+  notes' figures are still release 1.1's.
 - The top's setup margin at SS is +14.9 ps in sign-off, short of the +20 ps aimed at, on the same
   ``tready`` to skid-register paths as before. The fast-corner hold margin fell to +2.8 ps.
 - The bench catches the lost job-end reservation only from its second occurrence, and the control

@@ -17,9 +17,10 @@ the west arm, and the notch for the decompressor in the northeast corner. The ro
 **Status.** Release 1.3 is **not signed off**. Its RTL, bench, constraints and flow are in commit `f4969a3`
 (records and pending rows follow in later commits). The slice signs off (SIGNOFF PASS in a clean `make
 signoff`). The top's new layout passes timing in both modes at every corner, the bench at RTL and
-gate level, equivalence with its synthesized netlist, DRC, LVS and IR drop, but its sign-off run fails
-on clock slew at 129 beat-FIFO clock pins, on the comparison of the RTL with the netlist and on the
-mutant score, each listed in `signoff/pending` with its cause (`runs/release_1_3.rst`). The signed-off
+gate level, equivalence with its synthesized netlist, flat timing, DRC, LVS and IR drop, but its
+sign-off run gives SIGNOFF OPEN (27 passed): clock slew at 129 beat-FIFO clock pins, the comparison of
+the RTL with the netlist and the mutant score stay open, each listed in `signoff/pending` with its cause
+(`runs/release_1_3.rst`). The signed-off
 releases are 1.2 and 1.1, built from their own commits as the sections below give.
 
 Release 1.3 is revision 2 of the engine (`ID` `0x54474532`, the interface as it stands) in a new layout
@@ -58,8 +59,8 @@ the clean build and gave the same figures; the top's run is `signoff run --recor
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | slice +20.8 ps at SS; top +14.9 ps at SS (+185.4 TT, +254.9 FF) | sign-off |
-| Hold | slack >= 0 at every corner | slice +27.0 ps SS, +7.6 ps FF; top +20.8 ps SS, +2.8 ps FF | sign-off |
+| Core clock | 900 MHz (1.111 ns) | slice +20.8 ps at SS; top +14.9 ps at SS (+185.4 TT, +254.9 FF); flat across both levels +4.4 ps at SS | sign-off, flat timing |
+| Hold | slack >= 0 at every corner | slice +27.0 ps SS, +7.6 ps FF; top +20.8 ps SS, +2.8 ps FF; flat +20.8 ps SS, +2.8 ps FF | sign-off, flat timing |
 | Shift mode, `scan_en` switch | setup and hold at 100 MHz | slice +6.330 ns setup at SS; top +2.465 ns at SS (`scan_en` to `u_slice_3/scan_en`); hold as in the functional mode | sign-off |
 | Clock gating | throughout | top: 119 gates, 5,846 of 10,007 RTL flip-flops; about 1,090 enable-loaded flip-flops keep a load enable (specification, Clocks, resets and modes) | RTL |
 | Clock slew | at most 60 ps at TT | slice met; top 98.5 ps on 129 beat-FIFO clock pins (**fails**) | sign-off |
