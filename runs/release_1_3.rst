@@ -226,7 +226,7 @@ Clock gates at the top
 The top had no clock gate. The RTL now gates its wide enable-loaded banks through ``clock_gate``
 (specification, Clocks, resets and modes): 119 gates in front of 5,846 of the top's 10,007 flip-flops in
 the RTL. The gated registers lose their hold multiplexers, so synthesis of the top fell from 51,690 to
-41,246 cells. The tree builder puts the gates on a tree of their own beside the registers' tree, and
+41,237 cells (sign-off's count). The tree builder puts the gates on a tree of their own beside the registers' tree, and
 the ``clk`` port now drives both roots, which the clock stage's port buffer takes over
 (``flow/gather_engine/clock.tcl``).
 

@@ -34,7 +34,7 @@ and 1.2 share, adds clock gates to the top, and times `scan_en` in the shift mod
   now reads the chunk state; job starts still wait for the later job-start gate.
 - The top's wide enable-loaded banks sit behind 119 clock gates (`clock_gate`, test enable on
   `scan_en`): 5,846 of its 10,007 RTL flip-flops (specification, Clocks, resets and modes).
-  Synthesis of the top fell from 51,690 to 41,246 cells, because the gated banks lose their hold
+  Synthesis of the top fell from 51,690 to 41,237 cells (sign-off's count), because the gated banks lose their hold
   multiplexers. About 1,090 enable-loaded flip-flops keep a load enable, among them the output ports'
   skid and output registers, whose enable comes from the `tready` inputs.
 - The shift constraints of both levels leave `scan_en` free, so its switch into every SE pin and
