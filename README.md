@@ -122,7 +122,8 @@ Release 1.3 (`runs/release_1_3.rst`):
   shift constraints time `scan_en` at both levels; the top's clock gates; `gather_slice` SIGNOFF PASS
   (29 passed in the clean `make signoff` of `f4969a3`/`1264962`, with its record check); the top's
   scan shift simulation (9 chains, 17,966 scan flops), spare check and Vt report on the new layout;
-  CI on `066e138` (exit 0, 16 minutes).
+  CI on clean clones with an empty HOME: `066e138` (`NUM_CORES=4`, exit 0, 16 minutes) and `28a714a`
+  (`NUM_CORES=8`, exit 0, 17 minutes), the mutant row open on the pending list.
 - Open at the top: clock slew at TT on the beat FIFO's gated leaves (98.5 ps against 60 ps); sign-off's
   comparison of the RTL with the netlist, which stops on a memory that its reading infers from the
   combiner's per-lane gated storage; the mutant score (25 of 30 against 85%), whose survivors the
