@@ -4,6 +4,47 @@
 source [file join [file dirname [info script]] .. lib setup.tcl]
 source [file join [file dirname [info script]] .. lib macro_clocks.tcl]
 
+# Leaf buffers onto their registers
+# Behind a clock gate whose registers spread over a wide bank (the output packer's beat FIFO: 141
+# flip-flops of an entry over 110 um), the tree builder's H-tree leaves its last buffers up to 60 um
+# from the registers that they drive. Release 1.3's development build routed such a leaf of 16
+# flip-flops with about 90 um of M2 and M3, and 129 clock pins reached 98.5 ps of slew at TT. Every
+# buffer that drives only clock pins of registers and lies more than 10 um from their centroid is moved
+# onto it; the longer wire is then ahead of the buffer, on a net of four buffer inputs. The detailed
+# placement at the end of this stage legalizes it.
+set leaf_moves 0
+set leaf_worst 0.0
+foreach inst [[flow_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getInst] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+            set sinks 0
+            break
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+    }
+    if {$sinks == 0} continue
+    set centroid_x [expr {round($sum_x / $sinks)}]
+    set centroid_y [expr {round($sum_y / $sinks)}]
+    lassign [$inst getLocation] x y
+    set distance [flow_um [expr {abs($centroid_x - $x) + abs($centroid_y - $y)}]]
+    if {$distance <= 10.0} continue
+    $inst setLocation $centroid_x $centroid_y
+    incr leaf_moves
+    set leaf_worst [expr {max($leaf_worst, $distance)}]
+}
+utl::info FLW 943 [format "Clock tree: %d leaf buffers moved onto their registers, the farthest from %.1f um." \
+    $leaf_moves $leaf_worst]
+
 # Level queues and reorder buffer
 set srams [concat [flow_macros fakeram_256x64] [flow_macros fakeregfile_64x64]]
 macro_clocks::attach $srams
