@@ -41,15 +41,15 @@ module reorder_combiner (
   localparam int SLOT_BITS = $clog2(SLOTS);
 
   // Slot state is kept in unpacked arrays, which every simulator indexes by a loop variable. The row
-  // storage is packed: each lane of each slot is stored in its own generate block on its own gated
-  // clock, as the stream FIFO's entries are, so that no reading of the RTL takes it for a memory.
+  // storage only reads through them: each lane of each slot is stored in a generate block on its own
+  // gated clock, as the stream FIFO's entries are, so that no reading of the RTL takes it for a memory.
   logic [SLOTS-1:0]      slot_closed;
   logic [SLOTS-1:0]      slot_last;
   logic [5:0]            slot_tag [SLOTS];
   logic [3:0]            slot_issued [SLOTS];
   logic [3:0]            slot_arrived [SLOTS];
-  logic [SLOTS-1:0][3:0][31:0] slot_data;
-  logic [SLOTS-1:0][3:0] slot_vbit;
+  logic [31:0]           slot_data [SLOTS][4];
+  logic [3:0]            slot_vbit [SLOTS];
 
   logic [5:0]            issue_tag_lane [4];
   logic [5:0]            response_tag_source [4];
