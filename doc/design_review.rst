@@ -328,7 +328,7 @@ Release 1.3 builds revision 2 from its RTL in a new layout of both levels, so ro
 above are now covered by the same bench runs at RTL and on the netlists of ``gather_engine``. Rows Y3
 and Y7 concern release 1.2's ECO alone. Z1 and Z2 came from runs of the bench and Z3 and Z4 from a
 reading of the constraints and the RTL. Z5 and Z6 came from a reading of the clock gating plan, and Z7
-and Z8 from the top's sign-off run, which they keep from passing.
+and Z8 from the first top layout's sign-off run, which they kept from passing.
 
 .. list-table::
    :header-rows: 1
@@ -398,17 +398,21 @@ and Z8 from the top's sign-off run, which they keep from passing.
        them and cannot map it, so the RTL is not compared with the netlist, and the mutant prover
        tries no survivor for equivalence.
      - high
-     - None in release 1.3. Each lane's storage in its own generate block, as the FIFO entries are,
-       with a new layout of the top.
-     - ``rtl`` and ``mutants`` of ``gather_engine`` (on the pending list)
+     - Release 1.3's second top layout: each lane of each slot keeps its data and valid bit in a
+       generate block of its own, as the FIFO entries do, and ``slot_data`` and ``slot_vbit`` only
+       carry the stored values. The synthesized netlist is unchanged apart from source attributes.
+     - ``rtl`` and ``mutants`` of ``gather_engine``
    * - Z8
      - Each of the beat FIFO's eight entries has a gated net of 141 flip-flops spread along the bank.
        The tree builder's leaves carry up to 16 of them on one buffer, and 129 clock pins reach 98.5 ps
        of slew at TT against 60 ps.
      - medium
-     - None in release 1.3. A smaller sink cluster for the gated nets in the tree stage, or split
-       leaves in the top's ECO.
-     - ``clocks`` of ``gather_engine`` (on the pending list)
+     - Release 1.3's second top layout. The cause was the buffers' place, not the count: the tree
+       builder's H-tree behind a gate over a 110 um bank left leaf buffers up to 63 um from their
+       flip-flops, and the router ran that wire on M2 and M3. The clock stage now moves every buffer
+       that drives only register clock pins onto their centroid when it lies more than 10 um away
+       (``flow/gather_engine/clock.tcl``), ahead of legalization.
+     - ``clocks`` of ``gather_engine``
 
 Known weaknesses
 ----------------

@@ -5,19 +5,19 @@ gather_engine,bench_leaf_per_cycle,3.813
 gather_engine,bench_offset_latency_cycles,25
 gather_engine,bench_peak_beats_per_cycle,1
 gather_engine,bench_value_latency_cycles,37
-gather_engine,cell_area_um2,6986.36
+gather_engine,cell_area_um2,7011.22
 gather_engine,core_area_um2,60536.2
 gather_engine,die_area_um2,61644.2
 gather_engine,excepted_endpoints,16
 gather_engine,exceptions,5
-gather_engine,hold_slack_ns,0.002767
+gather_engine,hold_slack_ns,0.002494
 gather_engine,max_delays_ns,1.111
 gather_engine,period_ns,1.111
-gather_engine,power_mw,143.559
-gather_engine,setup_slack_ns,0.01492
-gather_engine,synth_cells,41237
+gather_engine,power_mw,143.438
+gather_engine,setup_slack_ns,0.022099
+gather_engine,synth_cells,41251
 gather_engine,timed_endpoints,50153
-gather_engine,wire_length_um,373483
+gather_engine,wire_length_um,367461
 gather_engine_eco1,bench_cycles,9102
 gather_engine_eco1,bench_deep_value_latency_cycles,72
 gather_engine_eco1,bench_leaf_per_cycle,3.813
