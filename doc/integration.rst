@@ -7,11 +7,11 @@ macros, runs on a 900 MHz core clock and a 450 MHz control clock, and routes its
 These notes are for the team that places it. *Gather engine interface* gives the behaviour at the
 ports, and *Gather engine specification* the design behind it.
 
-The figures come from the release 1.1 build's routed top and slice, each after its ECO (see the run
-record of release 1.1). Clock and timing figures are from flat timing on those two layouts (``make flat-timing``, both
-netlists and each slice copy's SPEF in one sta session a corner), and power and IR drop from the
-sign-off runs of the same two layouts. Release 1.3's new top, with clock gates, is not signed off and
-its views were not handed off, so none of its figures is used here (see its run record).
+The clock, timing, IR drop and power figures come from release 1.3's clean build, both levels after
+their ECO stage and signed off (see the run record of release 1.3, second top layout). Clock and
+timing figures are from flat timing on those two layouts (``make flat-timing``, both netlists and
+each slice copy's SPEF in one sta session a corner), and power and IR drop from the sign-off runs of
+the same two layouts. Where a passage names release 1.1 or 1.2, its figure is that release's.
 
 Neighbours
 ----------
@@ -46,7 +46,7 @@ Clocks
    * - ``clk``
      - 1.111 ns
      - the slices, the SRAMs and all top logic but the AXI4-Lite slave
-     - 9,172 top registers, 2,145 in each slice, 17 SRAMs (spare flip-flops included)
+     - 9,177 top registers, 2,145 in each slice, 17 SRAMs (spare flip-flops included)
    * - ``ctl_clk``
      - 2.222 ns
      - ``control_registers`` and the AXI4-Lite slave
@@ -59,18 +59,18 @@ latency and times them as one synchronous pair, so a transfer between them is an
 phase is not supported.
 
 Inside the engine the two trees are balanced at the registers. ``ctl_clk`` has the shallower tree, and
-buffers at its root bring its mean register arrival to within 2.1 ps of that of the top's ``clk``
-registers at the slow corner and 13.2 ps at the fast one. The transfers between the two clocks keep this slack in the flat
+buffers at its root bring its mean register arrival to within 3.5 ps of that of the top's ``clk``
+registers at the slow corner and 17.0 ps at the fast one. The transfers between the two clocks keep this slack in the flat
 run::
 
-    FLAT slow crossing clk to ctl_clk setup 619.0 ps hold 83.0 ps
-    FLAT slow crossing ctl_clk to clk setup 384.5 ps hold 96.2 ps
-    FLAT fast crossing clk to ctl_clk setup 839.3 ps hold 46.3 ps
-    FLAT fast crossing ctl_clk to clk setup 739.0 ps hold 24.7 ps
+    FLAT slow crossing clk to ctl_clk setup 701.7 ps hold 66.7 ps
+    FLAT slow crossing ctl_clk to clk setup 445.6 ps hold 97.3 ps
+    FLAT fast crossing clk to ctl_clk setup 870.0 ps hold 46.8 ps
+    FLAT fast crossing ctl_clk to clk setup 772.9 ps hold 28.2 ps
 
 A phase error between the two pins shifts all of these transfers by its size. A ``ctl_clk`` that
-comes late takes from the hold slack of the transfers from ``clk`` (46.3 ps at the fast corner), and
-one that comes early from the transfers into ``clk`` (24.7 ps). These are margins of the routed layout
+comes late takes from the hold slack of the transfers from ``clk`` (46.8 ps at the fast corner), and
+one that comes early from the transfers into ``clk`` (28.2 ps). These are margins of the routed layout
 and not an allowance, since the engine was signed off with both clocks in phase.
 
 Insertion delay and skew
@@ -81,44 +81,44 @@ arrival is counted from the clock port, midway between its early and late arriva
 derate, and the skew of a group is its latest arrival less its earliest. The ``all`` group holds the
 registers of both levels and ``srams_slices`` the twelve banks of the four slices. Figures are in ns::
 
-    FLAT slow latency clk top min 0.2808 max 0.3474 mean 0.3067 skew 0.0666 pins 9172
-    FLAT slow latency clk u_slice_0 min 0.3015 max 0.3386 mean 0.3180 skew 0.0371 pins 2145
-    FLAT slow latency clk u_slice_1 min 0.2944 max 0.3315 mean 0.3110 skew 0.0371 pins 2145
-    FLAT slow latency clk u_slice_2 min 0.3071 max 0.3444 mean 0.3238 skew 0.0373 pins 2145
-    FLAT slow latency clk u_slice_3 min 0.3333 max 0.3706 mean 0.3500 skew 0.0373 pins 2145
-    FLAT slow latency clk all min 0.2808 max 0.3706 mean 0.3159 skew 0.0898 pins 17752
-    FLAT slow latency clk srams_top min 0.3055 max 0.3194 mean 0.3121 skew 0.0140 pins 5
-    FLAT slow latency clk srams_slices min 0.3332 max 0.3850 mean 0.3551 skew 0.0518 pins 12
-    FLAT slow latency ctl_clk top min 0.2983 max 0.3081 mean 0.3046 skew 0.0098 pins 213
-    FLAT fast latency clk top min 0.1720 max 0.2353 mean 0.1916 skew 0.0633 pins 9172
-    FLAT fast latency clk u_slice_0 min 0.1799 max 0.2068 mean 0.1896 skew 0.0269 pins 2145
-    FLAT fast latency clk u_slice_1 min 0.1813 max 0.2082 mean 0.1910 skew 0.0269 pins 2145
-    FLAT fast latency clk u_slice_2 min 0.1976 max 0.2246 mean 0.2074 skew 0.0270 pins 2145
-    FLAT fast latency clk u_slice_3 min 0.2195 max 0.2465 mean 0.2293 skew 0.0270 pins 2145
-    FLAT fast latency clk all min 0.1720 max 0.2465 mean 0.1977 skew 0.0745 pins 17752
-    FLAT fast latency clk srams_top min 0.1912 max 0.1988 mean 0.1949 skew 0.0076 pins 5
-    FLAT fast latency clk srams_slices min 0.2021 max 0.2563 mean 0.2256 skew 0.0542 pins 12
-    FLAT fast latency ctl_clk top min 0.1745 max 0.1816 mean 0.1784 skew 0.0071 pins 213
+    FLAT slow latency clk top min 0.2791 max 0.3454 mean 0.3113 skew 0.0662 pins 9177
+    FLAT slow latency clk u_slice_0 min 0.3007 max 0.3378 mean 0.3173 skew 0.0371 pins 2145
+    FLAT slow latency clk u_slice_1 min 0.2949 max 0.3320 mean 0.3115 skew 0.0371 pins 2145
+    FLAT slow latency clk u_slice_2 min 0.3120 max 0.3493 mean 0.3288 skew 0.0373 pins 2145
+    FLAT slow latency clk u_slice_3 min 0.3266 max 0.3639 mean 0.3433 skew 0.0373 pins 2145
+    FLAT slow latency clk all min 0.2791 max 0.3639 mean 0.3180 skew 0.0848 pins 17757
+    FLAT slow latency clk srams_top min 0.3094 max 0.3270 mean 0.3151 skew 0.0176 pins 5
+    FLAT slow latency clk srams_slices min 0.3337 max 0.3782 mean 0.3546 skew 0.0445 pins 12
+    FLAT slow latency ctl_clk top min 0.3042 max 0.3158 mean 0.3078 skew 0.0116 pins 213
+    FLAT fast latency clk top min 0.1767 max 0.2298 mean 0.1973 skew 0.0531 pins 9177
+    FLAT fast latency clk u_slice_0 min 0.1793 max 0.2062 mean 0.1890 skew 0.0269 pins 2145
+    FLAT fast latency clk u_slice_1 min 0.1817 max 0.2086 mean 0.1914 skew 0.0269 pins 2145
+    FLAT fast latency clk u_slice_2 min 0.2015 max 0.2285 mean 0.2113 skew 0.0270 pins 2145
+    FLAT fast latency clk u_slice_3 min 0.2149 max 0.2419 mean 0.2247 skew 0.0270 pins 2145
+    FLAT fast latency clk all min 0.1767 max 0.2419 mean 0.2006 skew 0.0652 pins 17757
+    FLAT fast latency clk srams_top min 0.1955 max 0.2120 mean 0.2007 skew 0.0165 pins 5
+    FLAT fast latency clk srams_slices min 0.2015 max 0.2517 mean 0.2253 skew 0.0503 pins 12
+    FLAT fast latency ctl_clk top min 0.1781 max 0.1856 mean 0.1803 skew 0.0076 pins 213
 
-The port budgets count from the mean arrival at the top's registers, which is 306.7 ps after the
-``clk`` pin at the slow corner and 191.6 ps at the fast one (304.6 ps and 178.4 ps for ``ctl_clk``).
+The port budgets count from the mean arrival at the top's registers, which is 311.3 ps after the
+``clk`` pin at the slow corner and 197.3 ps at the fast one (307.8 ps and 180.3 ps for ``ctl_clk``).
 A neighbour's register that is clocked at that moment sees the budgets as the specification gives
 them, so the chip's tree should treat the engine's two clock pins as sinks with these insertion
 delays.
 
 Each slice clocks its registers through its own tree, with 37.1 to 37.3 ps of skew (26.9 to 27.0 ps
 at the fast corner) in the four copies. The top gives each slice a separate branch, meant to bring
-the slice's registers near the top's mean. At the slow corner the slices' means lie from 4.3 ps
-(slice 1) to 17.1 ps (slice 2) after the top's, and slice 3, under the notch, 43.3 ps after it: its
+the slice's registers near the top's mean. At the slow corner the slices' means lie from 0.2 ps
+(slice 1) to 17.5 ps (slice 2) after the top's, and slice 3, under the notch, 32.0 ps after it: its
 branch starts at the clock port's buffer on the west edge and crosses the die to its pin. The top's
-own registers spread over 66.6 ps at the slow corner (63.3 ps at the fast one), while the port
-registers stay within 20.1 ps of the mean (sign-off's port skew, 20.1 ps at the fast corner too). The
-skew across both levels is 89.8 ps at the slow corner and 74.5 ps at the fast one. At both levels each SRAM clock pin has a buffer
+own registers spread over 66.2 ps at the slow corner (53.1 ps at the fast one), while the port
+registers stay within 28.0 ps of the mean (sign-off's port skew, 26.2 ps at the fast corner). The
+skew across both levels is 84.8 ps at the slow corner and 65.2 ps at the fast one. At both levels each SRAM clock pin has a buffer
 to itself beside it.
 Flat timing includes all of this and passes at both corners::
 
-    FLAT slow setup WNS 3.6 ps TNS 0.0 ps, hold WNS 22.9 ps TNS 0.0 ps
-    FLAT fast setup WNS 290.2 ps TNS 0.0 ps, hold WNS 7.6 ps TNS 0.0 ps
+    FLAT slow setup WNS 14.1 ps TNS 0.0 ps, hold WNS 15.1 ps TNS 0.0 ps
+    FLAT fast setup WNS 306.4 ps TNS 0.0 ps, hold WNS 2.5 ps TNS 0.0 ps
 
 Resets
 ------
@@ -319,18 +319,18 @@ drops add.
 
    * - Rail
      - Slice (ECO database, fed at its M6 pins)
-     - Top (release 1.1 build, fed at the bumps)
+     - Top (release 1.3 build, fed at the bumps)
      - Sum
      - Limit
    * - VDD
      - 0.38% (2.63 mV)
-     - 1.48% (10.4 mV)
-     - 1.86%
+     - 1.47% (10.3 mV)
+     - 1.85%
      - 3%
    * - VSS
      - 0.34% (2.36 mV)
-     - 1.63% (11.4 mV)
-     - 1.96%
+     - 1.61% (11.2 mV)
+     - 1.95%
      - 3%
 
 The sum adds the worst point of each level. The top's worst points are at the reorder buffer macros,
@@ -338,9 +338,10 @@ and the slice's at the buffer of its value bank clock, so the drop at any one ce
 sum. In run 7 the top's report gave at most 1.12% on VDD and 1.21% on VSS where the slices draw their
 current.
 
-Sign-off puts the engine's power at 151.8 mW at TT on the sustained workload (release 1.1 build), of
-which 131.2 mW is in macros: the five top SRAMs and the four slices. The breakdown below is that of
-run 7 (148.9 mW), whose slices and SRAMs were the same. Each slice copy
+Sign-off puts the engine's power at 143.4 mW at TT on the sustained workload (release 1.3 build; 151.8
+mW in release 1.1, before the top's clock gates), of which 131.2 mW is in macros: the five top SRAMs
+and the four slices. The breakdown below is that of run 7 (148.9 mW), whose slices and SRAMs were the
+same; the clock gates of release 1.3 took about 8 mW from its top standard cells. Each slice copy
 counts with the 23.5 mW of ``u_slice_0`` in the slice's sign-off run, on the same workload, and
 sign-off adds the specification's per-macro SRAM power to each SRAM's Liberty power.
 

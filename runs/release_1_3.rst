@@ -3,12 +3,166 @@ Release 1.3: revision 2 from its RTL, two faults mended, clock gates at the top
 
 Release 1.3 builds revision 2 of the engine from its RTL in a new layout of both levels. The RTL mends
 two faults that releases 1.1 and 1.2 share, the top gains clock gates, and the shift constraints of
-both levels time ``scan_en``. The records below come from two builds of the same flow inputs
-(commit ``f4969a3``; ``1264962`` and ``066e138`` add ``runs/signoff.csv`` and ``signoff/pending`` rows
-only), both at 8 threads from an empty build folder on this machine.
+both levels time ``scan_en``. The top was laid out twice:
 
-Builds
-------
+- The first top layout (commit ``f4969a3``; ``1264962`` and ``066e138`` add ``runs/signoff.csv`` and
+  ``signoff/pending`` rows only) gave SIGNOFF OPEN: clock slew at the beat FIFO's leaves, the
+  comparison of the RTL with the netlist and the mutant score stood on the pending list. Its records
+  are under `First top layout`_.
+- The second top layout (commit ``9e2a6e6``) stores the combiner's rows in per-lane generate blocks
+  and moves the clock tree's far leaf buffers onto their registers. Its records are under `Second top
+  layout`_.
+
+Every flow ran at 8 threads on this machine, and each clean build began with an empty build folder.
+The slice's inputs are the same in both layouts, and its layout repeated byte for byte.
+
+Second top layout
+-----------------
+
+Two changes, both found in the first layout's sign-off run (design review, rows Z7 and Z8):
+
+- ``rtl/reorder_combiner.sv``: each lane of each slot keeps its 32 data bits and its valid bit in a
+  generate block of its own, on the lane's gated clock, and ``slot_data`` and ``slot_vbit`` only carry
+  the stored values. Sign-off's reading of the RTL had taken the two arrays, written by 64 processes
+  on 64 clocks, for one memory that it could not map. The synthesized netlist is byte for byte the
+  same as from the first form of this change (commit ``350a9d0``, whose packed arrays Icarus could
+  not index by a loop variable).
+- ``flow/gather_engine/clock.tcl``: the H-tree that the tree builder puts behind each of the beat
+  FIFO's gates (141 flip-flops over 110 um) had left its last buffers up to 63 um from the
+  flip-flops that they drive, and the router ran those wires on M2 and M3. The clock stage now moves
+  every tree buffer that drives only register clock pins onto their centroid when it lies more than
+  10 um away (107 buffers in this build), ahead of the detailed placement that legalizes them.
+
+Builds of the second layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (UTC)
+     - Step
+   * - 18:42 to 19:05
+     - development build, in the working checkout: the top's flow of ``350a9d0`` to global route, to
+       judge the two changes (the slice from the first layout's build). The tree stage moved 107 leaf
+       buffers and added 2,313 hold buffers (first layout: 4,665), global route 0 overflow, and the
+       worst clock-pin slew at TT with global-route parasitics 29.9 ps (the same estimate gives 129.8
+       ps on the first layout's routed database, whose extracted figure is 98.5 ps)
+   * - 18:28 to 19:45
+     - clean build: a fresh clone of ``72811b4`` with an empty build folder, ``make slice-views
+       NUM_CORES=8``: the slice's flow, ECO and views, byte for byte the first layout's (views and
+       final netlist compared)
+   * - 19:48 to 22:48
+     - the same clone pulled to ``9e2a6e6`` (top RTL and clock stage only), ``make eco-gather_engine
+       NUM_CORES=8``: synthesis, placement, tree and global route gave the development build's
+       databases byte for byte (``4_1_cts`` and ``5_1_grt`` hashes equal); detailed route 132 minutes
+       (23,247 violations in the first iteration, 0 in the eighth); the ECO found nothing to repair
+       (no slew over the limit, port registers within 45 ps of the mean, hold not worse than at its
+       start) and wrote the routed database unchanged
+   * - 23:12 to 23:32
+     - ``signoff run signoff/gather_engine.toml --record`` on the clone's top: 27 passed; failed
+       ``clocks`` (only because the slew row on the pending list no longer failed) and ``levels`` (no
+       sign-off run of the slice had yet judged its GDS in this clone); the power figure (49.3 mW)
+       left out the slices, whose power comes from their own sign-off run
+   * - 23:32 to 23:43
+     - ``make signoff-run-gather_slice`` in the clone, then ``signoff run --only power,levels --record``
+       on the top: the slice SIGNOFF PASS (29 passed, its record check among them), then the top's power at 143.4 mW with each slice at the 23.52 mW of its own run, and ``levels`` passing
+   * - 23:44 to 00:14, exit 0
+     - the records and the emptied pending list committed as ``b7406ee``, the clone pulled to it,
+       and ``make signoff NUM_CORES=8 SIGNOFF_SIDE_JOBS=7 SIGNOFF_JOBS=12`` run in it: every flow stage already up to date, every sign-off
+       step run: both levels SIGNOFF PASS, below
+
+Verdicts of the second layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    SIGNOFF PASS gather_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (make signoff, clean build)
+    SIGNOFF PASS gather_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults          (make signoff, clean build)
+
+Both levels are signed off in the clean build's ``make signoff``, with the same limits, each with its
+``record`` check against ``runs/signoff.csv`` (slice 20 of 20 figures, top 21 of 21). Every step of
+the target passed and it exited 0: beside the slice's sign-off run, the slice's scan shift simulation,
+Vt report, four-state reset check, request latency, queue fill, spare check and their failing cases;
+beside the top's, its scan shift simulation through the slices (9 chains, 17,966 scan flops, 18,222
+shift cycles, and the bypassed-block case failing as required), Vt report (48,421 standard cells, 3
+SLVT, no banned cell) and spare check (40 clusters, 760 cells); then flat timing across both levels.
+
+Figures of the second layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the ``--record`` run on the clean build's top; power from the ``--only power,levels`` run
+after the slice's sign-off run (``make signoff`` repeated both). WNS is the worse of register and output setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout
+     - Second layout
+   * - Setup WNS SS / TT / FF (ps)
+     - +14.9 / +185.4 / +254.9
+     - +22.1 / +215.7 / +303.5
+   * - Hold SS / TT / FF (ps)
+     - +20.8 / +11.5 / +2.8
+     - +15.1 / +8.6 / +2.5
+   * - Shift setup SS / TT / FF (ns)
+     - +2.465 / +3.679 / +4.355
+     - +2.464 / +3.659 / +4.327 (``scan_en`` to ``u_slice_3/scan_en``)
+   * - Port registers' clock, ``clk`` at SS
+     - 22.6 ps
+     - 28.0 ps (limit 55.55 ps)
+   * - Clock slew at TT
+     - 98.5 ps on 129 pins (fails)
+     - 27.7 ps at ``builder/queue_write_data[118]``, no pin over 60 ps
+   * - Comparison with the RTL
+     - did not run (memory inferred)
+     - 346 of 346 outputs, 9,798 of 9,914 registers proved, the other 116 over 20,000 random cycles
+       in 64 runs with no difference; clocks, resets and 1,518 macro inputs proved
+   * - Mutants
+     - 25 of 30, 19 of 20 (no survivor tried)
+     - 26 of 30 (86.7%, bar 85%), 20 of 20
+   * - Synthesized cells
+     - 41,237
+     - 41,251 (37,194 logic)
+   * - Cell area
+     - 6,986.4 um\ :sup:`2`
+     - 7,011.2 um\ :sup:`2`
+   * - Wire length
+     - 373,483 um
+     - 367,461 um
+   * - IR drop VDD / VSS
+     - 1.47% / 1.61%
+     - 1.47% / 1.61%
+   * - Power at TT on the workload
+     - 143.6 mW
+     - 143.4 mW (release 1.2: 151.8 mW)
+   * - Hold buffers added by the tree stage / global route
+     - 4,665 / 261
+     - 2,313 / 465
+
+The worst setup paths are still those from ``off_tready`` to the offset port's skid registers
+(``packer/off_port/skid_data[114]``), now +22.1 ps at SS, which meets the +20 ps aimed at. The worst
+fast-corner hold is a scan hop (``requests/val_req_vindex[199]`` to ``responses/off_data[1]``, SI
+pin), +2.5 ps. Survivors of the mutant check: 2, 28 and 3 are release 1.1's (two third and fourth
+arrivals of a slice's request queue in one cycle, which the expander never sends; a reset that
+another register's reset makes redundant). Survivor 8 inverts the clock into one combiner lane's
+gate, so that lane stores half a cycle early, in the cycle of its response; a row is read only once
+it is complete, and a slot is never picked in the cycle of a response to it, so no output changes.
+That is a reading of the RTL, not a proof; the bench, which compares the outputs cycle by cycle,
+cannot tell the two apart.
+
+Flat timing across both levels (``make flat-timing`` in the same ``make signoff``) passes: slow setup
++14.1 ps and hold +15.1 ps, fast setup +306.4 ps and hold +2.5 ps (first layout: +4.4 / +20.8 and
++258.5 / +2.8). The top's registers' mean clock arrival is 311.3 ps at the slow corner, and the
+slices' means lie 6.0, 0.2, 17.5 and 32.0 ps after it (first layout: 3.5, 6.8, 12.4 and 41.3 ps).
+The transfers between the clocks keep at least 66.7 ps of hold at the slow corner and 28.2 ps at the
+fast one.
+
+First top layout
+----------------
+
+Builds of the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +204,8 @@ Builds
      - flat timing across both levels, and a plain ``signoff run`` of the top against the recorded
        figures and the pending list
 
-Verdicts
---------
+Verdicts of the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -88,8 +242,8 @@ Everything else passes at the top: timing in both modes at every corner, port sk
 capacitance, equivalence with the synthesized netlist, the bench at RTL (12 of 12) and every
 gate-level run (24 of 24), coverage, DRC, LVS, routing, IR drop, power, size and the levels check.
 
-Figures
--------
+Figures of the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Top figures from the ``--record`` run, beside release 1.2's (``runs/release_1_2.rst``). WNS is the worse
 of register and output setup.
@@ -233,17 +387,13 @@ the ``clk`` port now drives both roots, which the clock stage's port buffer take
 What failed or went unchecked
 -----------------------------
 
-- No clean ``make signoff`` ran through. The clean build repeated the development build wherever both
-  ran (slice flow, ECO and sign-off; the top's synthesis, placement and clock tree), and was stopped in
-  the top's detailed route. The top's figures come from the development build alone.
-- The top is not signed off: ``clocks`` (beat FIFO leaves), ``rtl`` (the combiner's storage read as a
-  memory) and ``mutants`` (25 of 30, survivors not tried for equivalence) stand open, as above. The
-  ``crossings`` entry for the shift mode was added after the ``--record`` run and judged by the plain
-  run.
-- ``--release`` was not run at either level, and ``make handoff`` was not run, so the integration
-  notes' figures are still release 1.1's.
-- The top's setup margin at SS is +14.9 ps in sign-off, short of the +20 ps aimed at, on the same
-  ``tready`` to skid-register paths as before. The fast-corner hold margin fell to +2.8 ps.
+- The clean build's ``make signoff`` found every flow stage already built: the slice's by ``make slice-views`` in the same clone at ``72811b4`` and the top's by ``make eco-gather_engine`` at ``9e2a6e6``, both with the flow inputs of ``b7406ee``. It ran every sign-off step itself, but the flows did not run inside it; the record had to be written between the two. The flow's own GDS merge of both levels' base variants ran again in it (the ECO GDS that sign-off judges were not rewritten).
+- The top's fast-corner hold margin is +2.5 ps (a scan hop), and flat timing's is the same, +2.5 ps.
+- ``signoff run --release`` was not run at either level on this build. ``make handoff`` ran on this build after ``make signoff`` (00:14 to 00:18): both levels' views from the signed-off databases, each manifest's verdict PASS (the engine's folder 378 MB, the slice's 66 MB).
+- The integration notes' figures are release 1.3's for clock arrival, flat timing, IR drop and power; the ``scan_en`` setup of the hand-off models and a few other passages still name release 1.1's build, and say so.
 - The bench catches the lost job-end reservation only from its second occurrence, and the control
   reset case corrupts a later job, not the running one, on the old RTL.
-- Survivors 8, 25 and 102 are judged equivalent by reading only.
+- Mutant survivor 8 is judged equivalent by reading only (see the second layout's figures).
+- The first layout's records stand as they were written; its ``crossings`` entry for the shift mode
+  was added after its ``--record`` run and judged by the plain run, and no clean ``make signoff`` of
+  it ran through.

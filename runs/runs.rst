@@ -259,11 +259,21 @@ before extraction; SRAM views typical only). Area is standard-cell area.
      - release_1_3
    * - top release 1.3
      - gather_engine
-     - development build of ``f4969a3``: new layout with 119 clock gates; SIGNOFF OPEN, 27 passed (clock slew at TT, RTL comparison and mutants on the pending list)
+     - first top layout, development build of ``f4969a3``: new layout with 119 clock gates; SIGNOFF OPEN, 27 passed (clock slew at TT, RTL comparison and mutants on the pending list)
      - +14.9 (sign-off, SS)
      - 0
      - +2.8 (sign-off, FF)
      - 0
      - 0 router, 0 DRC
      - 6,986.4
+     - release_1_3
+   * - top release 1.3, second layout
+     - gather_engine
+     - clean build of ``9e2a6e6``: combiner rows in per-lane generate blocks, far clock leaf buffers moved onto their registers; SIGNOFF PASS, 30 passed, in ``make signoff``
+     - +22.1 (sign-off, SS)
+     - 0
+     - +2.5 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 7,011.2
      - release_1_3

@@ -8,20 +8,15 @@ gather-slice partition placed four times plus a top level with five more SRAMs.
 
 ![gather_engine after routing](runs/gather_engine_final.png)
 
-The picture is the routed top of release 1.3's development build, drawn from its GDS with the slices' own layout
+The picture is the routed top of release 1.3's clean build (second top layout), drawn from its GDS with the slices' own layout
 merged in and the M8 and M9 supply mesh left out (`make pictures`): the four slices in the southern
 band, the bus channel over them, the level queues and reorder buffer macros against the north edge of
 the west arm, and the notch for the decompressor in the northeast corner. The routed slice is in
 `runs/gather_slice_final.png`.
 
-**Status.** Release 1.3 is **not signed off**. Its RTL, bench, constraints and flow are in commit `f4969a3`
-(records and pending rows follow in later commits). The slice signs off (SIGNOFF PASS in a clean `make
-signoff`). The top's new layout passes timing in both modes at every corner, the bench at RTL and
-gate level, equivalence with its synthesized netlist, flat timing, DRC, LVS and IR drop, but its
-sign-off run gives SIGNOFF OPEN (27 passed): clock slew at 129 beat-FIFO clock pins, the comparison of
-the RTL with the netlist and the mutant score stay open, each listed in `signoff/pending` with its cause
-(`runs/release_1_3.rst`). The signed-off
-releases are 1.2 and 1.1, built from their own commits as the sections below give.
+**Status.** Release 1.3 is built from commit `9e2a6e6` (RTL, constraints and flow; `b7406ee` adds its
+sign-off record, and later commits records and documents only). Both levels are **signed off**: `make signoff NUM_CORES=8` in a clean clone gave SIGNOFF PASS `gather_slice` (29 passed) and SIGNOFF PASS `gather_engine` (30 passed) with the same limits, each with its record check, and every project check in the target passed (`runs/release_1_3.rst`, second top layout). The flows of that clone had been built by `make slice-views` and `make eco-gather_engine` before the record was written, so the target ran every sign-off step but no flow stage. `signoff run --release` was not run on this build. The signed-off releases
+before it are 1.2 and 1.1, built from their own commits as the sections below give.
 
 Release 1.3 is revision 2 of the engine (`ID` `0x54474532`, the interface as it stands) in a new layout
 of both levels, built from the RTL itself. Against release 1.2 it mends two faults that releases 1.1
@@ -34,13 +29,17 @@ and 1.2 share, adds clock gates to the top, and times `scan_en` in the shift mod
   now reads the chunk state; job starts still wait for the later job-start gate.
 - The top's wide enable-loaded banks sit behind 119 clock gates (`clock_gate`, test enable on
   `scan_en`): 5,846 of its 10,007 RTL flip-flops (specification, Clocks, resets and modes).
-  Synthesis of the top fell from 51,690 to 41,237 cells (sign-off's count), because the gated banks lose their hold
-  multiplexers. About 1,090 enable-loaded flip-flops keep a load enable, among them the output ports'
+  Synthesis of the top fell from 51,690 to 41,251 cells (sign-off's count), because the gated banks
+  lose their hold multiplexers. About 1,090 enable-loaded flip-flops keep a load enable, among them the output ports'
   skid and output registers, whose enable comes from the `tready` inputs.
 - The shift constraints of both levels leave `scan_en` free, so its switch into every SE pin and
   clock gate is timed at 10 ns at every corner, the slices' pins included through their models.
 - The bench gained three parts that fail on the RTL before the mend and pass on it: `+test=chunks`
   part `loading`, `+test=status` part `handover` and `+test=resets` part `handover`.
+- The reorder combiner keeps each lane's stored row data in a generate block of its own, so that
+  sign-off's reading of the RTL infers no memory from it, and the top's clock stage moves tree
+  buffers that lie far from their flip-flops onto them (the first top layout of this release failed
+  clock slew at the beat FIFO's leaves and could not compare the RTL with the netlist).
 
 Release 1.2's metal-only ECO (`eco/`, `flow/gather_engine_eco1`, `mk/eco1.mk`,
 `signoff/gather_engine_eco1.toml`, `designs/gather_engine_eco1.json`, and the scripts that only it
@@ -52,24 +51,30 @@ the lock asks and is not used, since the clock gates need new cells.
 
 ## Targets and results
 
-### Release 1.3 (not signed off)
+### Release 1.3
 
-From the development build of `f4969a3` (`runs/release_1_3.rst`): the slice's sign-off also ran in
-the clean build and gave the same figures; the top's run is `signoff run --record` on its ECO database.
+From the clean build of `9e2a6e6` (`runs/release_1_3.rst`): `make signoff NUM_CORES=8` in a fresh
+clone, whose sign-off runs are `signoff run signoff/gather_slice.toml` and `signoff run
+signoff/gather_engine.toml` on each level's ECO database; flat timing, the scan shift simulation,
+the spare checks and the Vt reports ran on the same outputs. SRAM timing and power rest on the kit's
+typical-only fakeram views, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) | slice +20.8 ps at SS; top +14.9 ps at SS (+185.4 TT, +254.9 FF); flat across both levels +4.4 ps at SS | sign-off, flat timing |
-| Hold | slack >= 0 at every corner | slice +27.0 ps SS, +7.6 ps FF; top +20.8 ps SS, +2.8 ps FF; flat +20.8 ps SS, +2.8 ps FF | sign-off, flat timing |
-| Shift mode, `scan_en` switch | setup and hold at 100 MHz | slice +6.330 ns setup at SS; top +2.465 ns at SS (`scan_en` to `u_slice_3/scan_en`); hold as in the functional mode | sign-off |
+| Core clock | 900 MHz (1.111 ns) | slice +20.8 ps at SS; top +22.1 ps at SS (+215.7 TT, +303.5 FF); flat across both levels +14.1 ps at SS | sign-off, flat timing |
+| Hold | slack >= 0 at every corner | slice +27.0 ps SS, +7.6 ps FF; top +15.1 ps SS, +2.5 ps FF; flat +15.1 ps SS, +2.5 ps FF | sign-off, flat timing |
+| Shift mode, `scan_en` switch | setup and hold at 100 MHz | slice +6.330 ns setup at SS; top +2.464 ns at SS (`scan_en` to `u_slice_3/scan_en`); hold as in the functional mode | sign-off |
+| Port registers' clock | within 5% of the period of the mean | top 28.0 ps at SS (limit 55.55 ps); slice 16.5 ps | sign-off |
 | Clock gating | throughout | top: 119 gates, 5,846 of 10,007 RTL flip-flops; about 1,090 enable-loaded flip-flops keep a load enable (specification, Clocks, resets and modes) | RTL |
-| Clock slew | at most 60 ps at TT | slice met; top 98.5 ps on 129 beat-FIFO clock pins (**fails**) | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 (**open**), 19 of 20 | mutants |
+| Clock slew | at most 60 ps at TT | slice 25.4 ps; top 27.7 ps | sign-off |
+| Comparison with the RTL | the final netlist matches the RTL | top: 346 of 346 outputs and 9,798 of 9,914 registers proved, the other 116 over 64 random runs of 20,000 cycles without a difference | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%), 20 of 20 | mutants |
 | Bench | every run passes | 12 of 12 on the RTL; 24 of 24 gate-level runs of the top | bench, gatesim |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | coverage |
 | Static IR drop | top 2.0%, slice 1.0% | top 1.47% VDD, 1.61% VSS; slice 0.38% / 0.34% | sign-off |
-| Power | (no limit) | top 143.6 mW with the four slices at TT on the workload (release 1.2: 151.8 mW) | sign-off |
-| Size | corrected plan about 74,400 synthesized | top 41,237 synthesized, 48,106 standard cells placed; slice 5,594 and 7,020 | sign-off, Vt report |
+| Power | (no limit) | top 143.4 mW with the four slices at TT on the workload (release 1.2: 151.8 mW) | sign-off |
+| SLVT share, banned cells | <= 25% a level, none | top 3 SLVT cells of 48,421 (0.0%), slice 3 of 7,020; no banned cell | Vt report |
+| Size | corrected plan about 74,400 synthesized | top 41,251 synthesized, 48,421 standard cells placed; slice 5,594 and 7,020 | sign-off, Vt report |
 
 ### Release 1.1 and 1.2 (signed off)
 
@@ -119,22 +124,24 @@ Release 1.3 (`runs/release_1_3.rst`):
 
 - Closed: the two faults, each with a bench part that fails on the RTL before the mend and passes
   after it (`+test=chunks` part `loading`; `+test=status` and `+test=resets` parts `handover`); the
-  shift constraints time `scan_en` at both levels; the top's clock gates; `gather_slice` SIGNOFF PASS
-  (29 passed in the clean `make signoff` of `f4969a3`/`1264962`, with its record check); the top's
-  scan shift simulation (9 chains, 17,966 scan flops), spare check and Vt report on the new layout;
-  CI on clean clones with an empty HOME: `066e138` (`NUM_CORES=4`, exit 0, 16 minutes) and `28a714a`
-  (`NUM_CORES=8`, exit 0, 17 minutes), the mutant row open on the pending list.
-- Open at the top: clock slew at TT on the beat FIFO's gated leaves (98.5 ps against 60 ps); sign-off's
-  comparison of the RTL with the netlist, which stops on a memory that its reading infers from the
-  combiner's per-lane gated storage; the mutant score (25 of 30 against 85%), whose survivors the
-  prover does not try because of the same memory. The next step for the first is a smaller sink
-  cluster on the gated nets in the tree stage; for the other two, the combiner's lane storage in its
-  own generate blocks, as the FIFO entries are. Both need a new layout of the top.
-- Not run: a clean `make signoff` that ran through (the clean build was stopped in the top's detailed
-  route), `--release`, `make handoff`; the integration notes' figures are release 1.1's.
+  shift constraints time `scan_en` at both levels; the top's clock gates; `gather_slice` SIGNOFF PASS (29 passed) and `gather_engine` SIGNOFF PASS (30 passed) in the clean build's `make signoff`, with their record checks; flat timing across both levels, the scan shift simulations of both levels (top: 9 chains, 17,966 scan flops), the spare checks, the Vt reports and the project's other checks pass in the same run, and each bad case fails as required.
+- Closed in the second top layout: the combiner's row storage is kept in per-lane generate blocks,
+  so sign-off compares the RTL with the netlist (the first layout's reading inferred a memory that it
+  could not map) and the mutant prover tries the survivors (26 of 30); the clock stage moves tree
+  buffers that lay far from their flip-flops onto them, which took the worst clock-pin slew at TT
+  from 98.5 ps to 27.7 ps; the top's setup margin at SS is +22.1 ps, which meets the +20 ps aimed at.
+- CI on clean clones with an empty HOME: `9e2a6e6` (`NUM_CORES=4`, exit 0, 19:32 to 19:58) and
+  `350a9d0` before it, which stopped in the four-state reset check because Icarus could not index
+  the packed row storage by a loop variable (the reason for `9e2a6e6`).
+- Open: `signoff run --release` was not run at either level on this build. The integration notes'
+  clock, timing, IR drop and power figures are release 1.3's; the `scan_en` setup of the hand-off
+  models and a few other passages still name release 1.1's build. The flows of the clean build ran
+  by `make slice-views` and `make eco-gather_engine` in the same clone before its `make signoff`, not
+  inside it. `make handoff` ran on the build afterwards (both manifests PASS).
 - About 1,090 enable-loaded flip-flops of the top keep a load enable, among them the output ports'
-  skid and output registers (review row Z6). The top's setup margin at SS (+14.9 ps) stays short of
-  the +20 ps aimed at, and its fast-corner hold margin is +2.8 ps.
+  skid and output registers (review row Z6). The fast-corner hold margin of the top is +2.5 ps.
+- Mutant survivor 8 (one combiner lane's gate clock inverted) is judged to change no output by a
+  reading of the RTL, not by a proof; 2, 28 and 3 are release 1.1's survivors with their reasons.
 
 Closed (release 1.1 build, `runs/release_1_1.rst`):
 
@@ -302,7 +309,7 @@ at 44,000, and its sign-off runs are judged against those.
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level, shared procedures in `flow/lib`, and release 1.2's ECO script (`flow/gather_engine_eco1`, for commit `b879d7e` only) |
 | `scripts/` | cell list, Vt report and excerpts, floorplan check, spare check, hold census, DEF splice, net layers, changed paths, scan-shift simulation and its cell models, four-state reset check, request latency, queue fill, flat timing, bump feed points, file dates, layout picture, path summary, hand-off manifest, side-by-side runner |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels, the locked limits, the pending list, and release 1.2's ECO configuration (for commit `b879d7e` only) |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels, the locked limits, and release 1.2's ECO configuration (for commit `b879d7e` only) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 
@@ -324,7 +331,8 @@ check, the queue fill check, the scan shift simulation's own cases, the slice fl
 both levels. `make signoff` rebuilds both levels to GDS (the slice first, each with its scripted ECO stage) and runs
 the sign-off command and the project's own scripts (scan shift, Vt report, flat timing, four-state
 reset check, request latency, queue fill, spare checks), with independent steps side by side. It took
-2 hours 56 minutes at 8 threads for release 1.1 and is not part of CI. `make handoff` then writes the
+2 hours 56 minutes at 8 threads for release 1.1 and is not part of CI; for release 1.3 the slice's flow
+took 77 minutes, the top's 3 hours (its detailed route 132 minutes) and the sign-off steps 30 minutes. `make handoff` then writes the
 hand-off views into `build/handoff`; `make pictures`, `make vt-excerpts`, `make spare-excerpts` and
 `make hold-census-LEVEL` write the pictures, excerpts and counts that `runs/` keeps. The Makefile first gives every tracked file the date recorded with its content
 (`scripts/restamp`, kept in `build/stamps.json`), so a fresh checkout of the same content redoes no
